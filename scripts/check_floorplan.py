@@ -209,8 +209,7 @@ def check_outline(report, design, targets, masters, netlist, settings):
     if targets["utilization"] is None:
         report.skip("utilization", "no starting utilization is set for this level")
         return
-    row_height = 0.27
-    rows = sum((end - x) / dbu * row_height for x, _, end in design["rows"])
+    rows = row_area(design)
     start = netlist_area(netlist, masters) / rows
     wanted = targets["utilization"]
     setting = float(settings.get("core_utilization", 0))
@@ -218,12 +217,43 @@ def check_outline(report, design, targets, masters, netlist, settings):
                  f"core_utilization {setting} against {wanted}")
     report.check("utilization.start", abs(start - wanted) < 0.01,
                  f"{100 * start:.1f}% of {rows:.0f} um2 from the synthesized netlist against {100 * wanted:.0f}%")
+    print(f"INFO utilization.placed: {100 * cell_utilization(design, masters):.1f}% of the rows with scan, buffers and taps")
+    share, slvt, counted = vt_share(design, masters)
+    print(f"INFO vt.slvt: {100 * share:.1f}% SLVT ({slvt} of {counted} cells)")
+
+
+def row_area(design):
+    dbu = design["dbu"]
+    return sum((end - x) / dbu * 0.27 for x, _, end in design["rows"])
+
+
+def filler(name):
+    return name.startswith(("FILLER", "DECAP"))
+
+
+def cell_utilization(design, masters):
+    """Standard-cell area over the row area, fillers and decaps left out."""
     placed = 0.0
     for component in design["components"].values():
         master = masters.get(component["master"])
-        if master and master["class"] == "CORE":
+        if master and master["class"] == "CORE" and not filler(component["master"]):
             placed += master["width"] * master["height"]
-    print(f"INFO utilization.placed: {100 * placed / rows:.1f}% of the rows with scan, buffers and taps")
+    return placed / row_area(design)
+
+
+def vt_share(design, masters):
+    """SLVT share of the logic cells, so taps, fillers and decaps are not counted."""
+    slvt = 0
+    counted = 0
+    for component in design["components"].values():
+        name = component["master"]
+        match = re.search(r"_ASAP7_75t_(L|R|SL)$", name)
+        pins = masters.get(name, {}).get("pins", {})
+        if not match or all(pin in ("VDD", "VSS") for pin in pins):
+            continue
+        counted += 1
+        slvt += match.group(1) == "SL"
+    return (slvt / counted if counted else 0.0), slvt, counted
 
 
 def edge_of(box, design):
