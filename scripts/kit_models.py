@@ -43,6 +43,17 @@ def main():
     for name in CELL_FILES:
         with open(os.path.join(PLATFORM, "verilog", "stdcell", f"asap7sc7p5t_{name}.v")) as handle:
             sources.append(handle.read())
+    # Flop and latch outputs get 10 ps. The clock tree has no delay here, so a
+    # flop deeper in the tree would otherwise take its neighbour's new value
+    # in the same time step and a chain would look a flop short.
+    delayed = 0
+    for number, text in enumerate(sources):
+        text, count = re.subn(r"^(\s*buf) (\((?:Q|QN), int_fwire_IQN?\);)", r"\1 #(0.01) \2", text, flags=re.M)
+        sources[number] = text
+        delayed += count
+    if delayed < 20:
+        raise SystemExit(f"only {delayed} flop outputs found")
+
     modules = 0
     with open(os.path.join(out, "asap7_cells.v"), "w") as handle:
         for vt in THRESHOLDS:

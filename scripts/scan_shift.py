@@ -432,6 +432,9 @@ def main():
             parity = chain["inversions"] % 2
             seen = [row[args.chains - 1 - index] for row in rows]
             first_known = next((edge for edge, value in enumerate(seen, 1) if value in "01"), None)
+            if first_known is None:
+                failures.append(f"chain {index} stays unknown at scan_out for all {cycles} edges")
+                continue
             if first_known != length:
                 failures.append(f"chain {index} first known at edge {first_known}, expected {length}")
                 continue
