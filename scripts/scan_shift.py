@@ -188,6 +188,14 @@ class Tracer:
         self.modules = modules
         self.masters = masters
         self.cache = {}
+        self.buses = {}
+        for master, data in masters.items():
+            for pin in data["pins"]:
+                bus = re.match(r"(.+)\[(\d+)\]$", pin)
+                if bus:
+                    low, high = self.buses.setdefault(master, {}).get(bus.group(1), (10**6, -1))
+                    index = int(bus.group(2))
+                    self.buses[master][bus.group(1)] = (min(low, index), max(high, index))
 
     def pin_direction(self, master, pin):
         if master in self.modules:
@@ -196,9 +204,15 @@ class Tracer:
         return self.masters.get(master, {}).get("pins", {}).get(pin)
 
     def pin_bits(self, master, pin, bits):
-        if len(bits) == 1 and (master not in self.modules or pin not in self.modules[master].ranges):
+        if master in self.modules:
+            bounds = self.modules[master].ranges.get(pin)
+        elif pin in self.buses.get(master, {}):
+            low, high = self.buses[master][pin]
+            bounds = (high, low)
+        else:
+            bounds = None
+        if len(bits) == 1 and bounds is None:
             return [(pin, bits[0])]
-        bounds = self.modules[master].ranges.get(pin) if master in self.modules else None
         if bounds is None:
             raise CheckError(f"{len(bits)} bits on scalar pin {pin} of {master}")
         names = bits_of_range(pin, bounds)
