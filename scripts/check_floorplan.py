@@ -417,6 +417,7 @@ def check_channels(report, design, targets, masters):
     report.check("channels.tiles", bool(gaps) and not wide,
                  f"{len(gaps)} channels above tiles, widest {max(gap for _, gap in gaps):.2f} um against {limit} um"
                  if gaps else "no channel between stacked tiles found")
+    return max((gap for _, gap in gaps), default=None)
 
 
 def clock_port(design, sources, inst):

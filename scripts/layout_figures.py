@@ -145,7 +145,10 @@ def main():
         # pins and channels
         check_floorplan.check_pins(report, design, targets, settings)
         if targets.get("tile_channel") is not None:
-            check_floorplan.check_channels(report, design, targets, masters)
+            widest = check_floorplan.check_channels(report, design, targets, masters)
+            if widest is not None:
+                print(f"FIGURE channel_width {widest:.2f} um, the widest between stacked tiles")
+                summary.append(f"widest channel {widest:.2f} um")
 
         # gather overflow
         if args.level == "te_tile":
