@@ -1,12 +1,7 @@
-# Flat setup and hold of te_top with every tile copy read from its own
-# netlist and parasitics. Run with sta, one corner per session:
-#
+# sta takes no arguments, so the inputs come from the environment:
 #   FLAT_CORNER=SS|FF FLAT_TOP_NETLIST=... FLAT_TILE_NETLIST=... \
-#   FLAT_TOP_SPEF=... FLAT_TILE_SPEF=... [FLAT_SDC=...] [FLAT_OUT=...] \
+#   FLAT_TOP_SPEF=...|none FLAT_TILE_SPEF=... [FLAT_SDC=...] [FLAT_OUT=...] \
 #   sta -no_init -exit scripts/flat_timing.tcl
-#
-# FLAT_TILE_SPEF is read once for each te_tile instance. FLAT_TOP_SPEF=none
-# gives a trial without parasitics, which prints its figures and fails.
 
 proc verdict {result message} {
   puts "CHECK flat_timing $::corner $result: $message"
@@ -33,6 +28,8 @@ if {$corner ni {SS FF}} {
 if {[catch {
   set top_netlist [setting FLAT_TOP_NETLIST]
   set tile_netlist [setting FLAT_TILE_NETLIST]
+  # FLAT_TOP_SPEF=none runs a trial with ideal clocks and no parasitics,
+  # which prints its figures and always fails
   set top_spef [setting FLAT_TOP_SPEF]
   set trial [expr {$top_spef eq "none"}]
   set tile_spef [expr {$trial ? "none" : [setting FLAT_TILE_SPEF]}]
