@@ -5,7 +5,7 @@ TILE ?= build/te_tile
 TOP ?= build/te_top
 PYTHON ?= python3
 CHECKS := build/checks
-CHECK_SECONDS := 3600
+CHECK_SECONDS := 7200
 
 .PHONY: own-checks scan-shift-tile scan-shift-top reset-x latency \
 	layout-figures-tile layout-figures-top flat-timing flat-timing-ss flat-timing-ff

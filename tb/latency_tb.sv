@@ -139,7 +139,6 @@ module latency_tb;
   // bench state
   int  edge_count = 0;
   int  errors = 0;
-  bit  job_done = 1'b0;
 
   int  read_count = 0;
   int  read_edge [READS];
