@@ -168,8 +168,10 @@ Latencies
 ---------
 
 ``tb/latency_tb.sv`` loads eight chunks of odd activations and, for every
-tile, two count-1 words per chunk on rows ``2j`` and ``2j + 1``, then runs
-a job of two vectors of four chunks. Probes in the RTL give the events.
+tile, two count-1 words per chunk, then runs a job of two vectors of four
+chunks. In even steps ``j`` the two words go to rows ``2j`` and ``2j + 1``,
+and in odd steps both go to row ``2j``, so that every second chunk has
+back-to-back words of one row. Probes in the RTL give the events.
 
 * Bank read: the edge at which ``u_act_store`` grants a chunk read.
 * Chunk in every tile window: the last edge after which a window half of
@@ -199,7 +201,8 @@ edge included, so a window written four edges after the bank read counts 5.
      - 128 words
      - at most 10
 
-All 128 sums matched, which also confirms that each word read its own chunk.
+All 128 sums matched, which also confirms that each word read its own
+chunk and that back-to-back words of one row were both counted.
 
 Layout figures
 --------------
@@ -329,6 +332,12 @@ failed.
        C0 registers
      - ``CHECK latency FAIL: bank read to every window 5 edges (limit 6),
        coded word to accumulator 11 edges (limit 10)``
+   * - latency
+     - ``bad_latency_forward.patch``: the accumulator forwards only at a
+       vector's end
+     - ``ERROR edge 338: tile 0: word 3 at the pins at edge 297 never reached
+       row 2 with 178``, one such line for each back-to-back word, then
+       ``CHECK latency FAIL: 92 errors in the run``
    * - layout figures
      - ``bad_gather_congestion.rpt``: 6 gcells over capacity on M2 and 4
        markers in the box

@@ -103,9 +103,11 @@ module latency_tb;
   end
 
   // job data
-  // Every tile has two count-1 words per chunk on rows 2j and 2j+1, and
-  // every activation is odd, so each word changes its row to a known
-  // nonzero value. Vector b reads chunks 4b to 4b+3.
+  // Every tile has two count-1 words per chunk. In even steps they go to
+  // rows 2j and 2j+1, and in odd steps both go to row 2j, so that the second
+  // word meets the first one's update back to back. Every activation is
+  // odd, so each word changes its row to a known new value. Vector b reads
+  // chunks 4b to 4b+3.
   function automatic logic [7:0] activation(input int chunk, input int index);
     return 8'((((chunk * 37) + (index * 11) + 5) % 127) | 1);
   endfunction
@@ -125,13 +127,17 @@ module latency_tb;
     return tile + 2 * word + 1;
   endfunction
 
+  function automatic int word_row(input int step, input int word);
+    return 2 * step + ((step % 2 == 0) ? word : 0);
+  endfunction
+
   function automatic logic [255:0] coded_word(input int tile, input int step, input int word);
     logic [255:0] value;
     value = '0;
     value[7:0] = 8'(word_weight(tile, word));
     value[133:128] = 6'(word_position(tile, step, word));
     value[228:224] = 5'd1;
-    value[232:229] = 4'(2 * step + word);
+    value[232:229] = 4'(word_row(step, word));
     value[233] = word == WORDS - 1;
     return value;
   endfunction
@@ -158,6 +164,14 @@ module latency_tb;
   logic [31:0]       accumulator_now [TILES][ROWS];
   logic [31:0]       shadow_now [TILES][ROWS];
   logic              res_valid_now [TILES];
+  logic [31:0]       expected_row [TILES][ROWS];
+
+  initial begin
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int row = 0; row < ROWS; row++)
+        expected_row[tile][row] = '0;
+    end
+  end
 
   task automatic fail(input string message);
     errors++;
@@ -180,9 +194,9 @@ module latency_tb;
         fail($sformatf("tile %0d: word %0d beyond the job", T, k)); \
       end else begin \
         word_edge[T][k] = edge_count; \
-        if (dut.u_tile_``T``.cw_row !== 4'(2 * step + word) || dut.u_tile_``T``.cw_count !== 5'd1) \
+        if (dut.u_tile_``T``.cw_row !== 4'(word_row(step, word)) || dut.u_tile_``T``.cw_count !== 5'd1) \
           fail($sformatf("tile %0d: word %0d at the pins has row %0d, expected %0d", T, k, \
-                         dut.u_tile_``T``.cw_row, 2 * step + word)); \
+                         dut.u_tile_``T``.cw_row, word_row(step, word))); \
       end \
       words_seen[T]++; \
     end
@@ -268,14 +282,17 @@ module latency_tb;
         int word;
         int row;
         logic [31:0] sum;
+        bit last;
         bit updated;
         k = words_done[tile];
         vector = k / (CHUNKS * WORDS);
         step = (k / WORDS) % CHUNKS;
         word = k % WORDS;
-        row = 2 * step + word;
-        sum = 32'(word_weight(tile, word) * int'(activation(vector * CHUNKS + step, word_position(tile, step, word))));
-        if (step == CHUNKS - 1 && word == WORDS - 1)
+        row = word_row(step, word);
+        last = step == CHUNKS - 1 && word == WORDS - 1;
+        sum = expected_row[tile][row] +
+              32'(word_weight(tile, word) * int'(activation(vector * CHUNKS + step, word_position(tile, step, word))));
+        if (last)
           updated = shadow_now[tile][row] === sum && res_valid_now[tile] === 1'b1;
         else
           updated = accumulator_now[tile][row] === sum;
@@ -284,13 +301,17 @@ module latency_tb;
           edges = edge_count - word_edge[tile][k] + 1;
           word_worst = (edges > word_worst) ? edges : word_worst;
           word_best = (edges < word_best) ? edges : word_best;
-          words_done[tile]++;
         end else if (edge_count - word_edge[tile][k] > LOST_AFTER) begin
           fail($sformatf("tile %0d: word %0d at the pins at edge %0d never reached row %0d with %0d",
                          tile, k, word_edge[tile][k], row, sum));
-          words_done[tile]++;
         end else begin
           break;
+        end
+        words_done[tile]++;
+        expected_row[tile][row] = sum;
+        if (last) begin
+          for (int other = 0; other < ROWS; other++)
+            expected_row[tile][other] = '0;
         end
       end
     end
