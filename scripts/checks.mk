@@ -45,22 +45,23 @@ scan-shift-top:
 RTL_PATCH ?=
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SIM_DIR := $(CHECKS)/sim_$(if $(RTL_PATCH),$(basename $(notdir $(RTL_PATCH))),rtl)
-SIM_RTL := $(if $(RTL_PATCH),$(addprefix $(SIM_DIR)/,$(RTL_FILES)),$(RTL_FILES))
 SIM_SECONDS := 600
 RESET_OFFSETS := -3 -1 0 1 3
 
 # $(1) check name, $(2) bench module, $(3) bench file
 define sim_compile
-rm -rf $(SIM_DIR) && mkdir -p $(SIM_DIR)
-$(if $(RTL_PATCH),cp -r rtl $(SIM_DIR)/rtl && patch -s -p1 -d $(SIM_DIR) < $(RTL_PATCH))
-iverilog -g2012 -o $(SIM_DIR)/$(1).vvp -s $(2) $(SIM_RTL) $(3) $(SIM_MODELS) > $(SIM_DIR)/$(1)_compile.log 2>&1 \
-	|| { grep -v 'sorry:' $(SIM_DIR)/$(1)_compile.log; echo "CHECK $(1) FAIL: the bench does not compile"; exit 1; }
+rm -rf $(SIM_DIR)/$(1) && mkdir -p $(SIM_DIR)/$(1)
+$(if $(RTL_PATCH),cp -r rtl $(SIM_DIR)/$(1)/rtl && patch -s -p1 -d $(SIM_DIR)/$(1) < $(RTL_PATCH))
+iverilog -g2012 -o $(SIM_DIR)/$(1)/sim.vvp -s $(2) \
+	$(if $(RTL_PATCH),$(addprefix $(SIM_DIR)/$(1)/,$(RTL_FILES)),$(RTL_FILES)) $(3) $(SIM_MODELS) \
+	> $(SIM_DIR)/$(1)/compile.log 2>&1 \
+	|| { grep -v 'sorry:' $(SIM_DIR)/$(1)/compile.log; echo "CHECK $(1) FAIL: the bench does not compile"; exit 1; }
 endef
 
 # A run passes only on its own PASS line, so that a crash, a time-out or a
 # missing verdict fails. $(1) check name, $(2) plusargs, $(3) log
 define sim_run
-status=0; timeout $(SIM_SECONDS) vvp -n $(SIM_DIR)/$(1).vvp $(2) > $(3) 2>&1 || status=$$?; \
+status=0; timeout $(SIM_SECONDS) vvp -n $(SIM_DIR)/$(1)/sim.vvp $(2) > $(3) 2>&1 || status=$$?; \
 grep -v 'finish called' $(3) || true; \
 grep -q '^CHECK $(1) PASS' $(3) || { grep -q '^CHECK $(1) FAIL' $(3) \
 	|| echo "CHECK $(1) FAIL: no verdict, vvp status $$status"; exit 1; }
@@ -70,14 +71,14 @@ reset-x: $(SIM_MODELS)
 	$(call sim_compile,reset_x,reset_x_tb,tb/reset_x_tb.sv)
 	@failed=""; \
 	for offset in $(RESET_OFFSETS); do \
-	  ( $(call sim_run,reset_x,+cfg_offset=$$offset,$(SIM_DIR)/reset_x_$$offset.log) ) || failed="$$failed $$offset"; \
+	  ( $(call sim_run,reset_x,+cfg_offset=$$offset,$(SIM_DIR)/reset_x/run_$$offset.log) ) || failed="$$failed $$offset"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "CHECK reset_x FAIL: unknown control outputs at cfg_offset$$failed"; exit 1; fi; \
 	echo "CHECK reset_x PASS: no control output X or Z after both resets, cfg_offset $(RESET_OFFSETS)"
 
 latency: $(SIM_MODELS)
 	$(call sim_compile,latency,latency_tb,tb/latency_tb.sv)
-	@$(call sim_run,latency,,$(SIM_DIR)/latency.log)
+	@$(call sim_run,latency,,$(SIM_DIR)/latency/run.log)
 
 # layout figures
 layout-figures-tile:
