@@ -3,9 +3,12 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
-THREADS := 8
-OPENROAD := openroad -threads $(THREADS) -no_init -exit
-GUI := QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -gui
+PYTHON_EXE ?= /opt/eda/bin/python3
+# thread counts are fixed per level, so that runs repeat exactly
+TILE_THREADS := 8
+TOP_THREADS := 6
+OPENROAD = openroad -threads $(THREADS) -no_init -exit
+GUI = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -gui
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 TILE := build/te_tile
@@ -13,9 +16,13 @@ TOP := build/te_top
 KIT := flow/scripts/kit.tcl
 FLOORPLAN_SCRIPTS := $(KIT) flow/scripts/checks.tcl flow/scripts/pins.tcl flow/scripts/scan.tcl
 PLACE_SCRIPTS := $(KIT) flow/scripts/checks.tcl flow/scripts/scan.tcl flow/scripts/reports.tcl
-ROUTE_SCRIPTS := $(KIT) flow/scripts/reports.tcl
+CTS_SCRIPTS := flow/scripts/corners.tcl flow/scripts/checks.tcl flow/scripts/reports.tcl
+ROUTE_SCRIPTS := flow/scripts/corners.tcl flow/scripts/reports.tcl
+CELL_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: all check ci-tile check-tile check-top \
+.PHONY: all check ci-tile check-tile check-top signoff signoff-tile \
 	tile-synth tile-floorplan tile-place tile-route tile-congestion tile-abstract \
 	top-synth top-floorplan top-place top-route top-congestion
 .PHONY: FORCE
@@ -42,9 +49,28 @@ for view in placement congestion; do \
 done
 endef
 
+# GDS
+# The layer map names LEF files relative to the DEF's folder, so the run-time
+# layer map is generated beside each DEF. Arguments: folder, design, GDS
+# files, further LEF files, cells that may stay empty.
+define stream
+$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	--template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(1)/klayout.lyt \
+	--lef-files $(CELL_LEF) $(4) --reference-dir $(1) \
+	--map-files $(wildcard $(FLOW_HOME)/platforms/asap7/*map)
+GDS_ALLOW_EMPTY='$(5)' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(2) -rd in_def=$(1)/final.def \
+	-rd in_files="$(3)" -rd seal_file="" -rd out_file=$(1)/final.gds \
+	-rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+	-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/stream.log
+endef
+
 # te_tile
+$(TILE)/%: THREADS := $(TILE_THREADS)
+tile-%: THREADS := $(TILE_THREADS)
 TILE_RTL := rtl/te_pkg.sv $(sort $(wildcard rtl/te_tile*.sv)) rtl/te_clock_gate.sv
 TILE_FLOW := flow/te_tile/settings.tcl flow/te_tile/func.sdc
+TILE_VIEWS := $(addprefix $(TILE)/views/,te_tile.lef te_tile.v te_tile.spef \
+	te_tile_ss.lib te_tile_tt.lib te_tile_ff.lib te_tile_ss.sdc te_tile_tt.sdc te_tile_ff.sdc)
 
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
@@ -52,6 +78,10 @@ tile-place: $(TILE)/place.odb
 tile-route: $(TILE)/route.odb
 tile-congestion: $(TILE)/reports/gather_congestion.rpt
 tile-abstract: $(TILE)/te_tile.lef
+tile-cts: $(TILE)/cts.odb
+tile-detail: $(TILE)/detail.odb
+tile-final: $(TILE)/final/final.gds
+tile-views: $(TILE_VIEWS)
 
 $(TILE)/synth.stamp: FORCE
 	$(call stamp,$(TILE_RTL) flow/te_tile/config.mk flow/te_tile/func.sdc)
@@ -77,8 +107,14 @@ $(TILE)/place.stamp: $(TILE)/floorplan.odb FORCE
 $(TILE)/place.odb: $(TILE)/place.stamp
 	$(OPENROAD) flow/te_tile/place.tcl 2>&1 | tee $(TILE)/logs/place.log
 
-$(TILE)/route.stamp: $(TILE)/place.odb FORCE
-	$(call stamp,$(TILE)/place.odb flow/te_tile/route.tcl $(ROUTE_SCRIPTS) $(TILE_FLOW))
+$(TILE)/cts.stamp: $(TILE)/place.odb FORCE
+	$(call stamp,$(TILE)/place.odb flow/te_tile/cts.tcl $(CTS_SCRIPTS) $(TILE_FLOW))
+
+$(TILE)/cts.odb: $(TILE)/cts.stamp
+	$(OPENROAD) flow/te_tile/cts.tcl 2>&1 | tee $(TILE)/logs/cts.log
+
+$(TILE)/route.stamp: $(TILE)/cts.odb FORCE
+	$(call stamp,$(TILE)/cts.odb flow/te_tile/route.tcl $(ROUTE_SCRIPTS) $(TILE_FLOW))
 
 $(TILE)/route.odb: $(TILE)/route.stamp
 	$(OPENROAD) flow/te_tile/route.tcl 2>&1 | tee $(TILE)/logs/route.log
@@ -89,6 +125,30 @@ $(TILE)/congestion.stamp: $(TILE)/route.odb FORCE
 $(TILE)/reports/gather_congestion.rpt: $(TILE)/congestion.stamp
 	$(GUI) flow/te_tile/congestion.tcl 2>&1 | tee $(TILE)/logs/congestion.log
 	$(call small_pictures,$(TILE)/reports/te_tile)
+
+$(TILE)/detail.stamp: $(TILE)/route.odb FORCE
+	$(call stamp,$(TILE)/route.odb flow/te_tile/detail.tcl $(KIT) flow/te_tile/settings.tcl)
+
+$(TILE)/detail.odb: $(TILE)/detail.stamp
+	$(OPENROAD) flow/te_tile/detail.tcl 2>&1 | tee $(TILE)/logs/detail.log
+
+$(TILE)/final.stamp: $(TILE)/detail.odb FORCE
+	$(call stamp,$(TILE)/detail.odb flow/te_tile/final.tcl $(KIT) flow/scripts/checks.tcl flow/scripts/reports.tcl)
+
+$(TILE)/final/final.odb $(TILE)/final/final.def $(TILE)/final/final.v &: $(TILE)/final.stamp
+	$(OPENROAD) flow/te_tile/final.tcl 2>&1 | tee $(TILE)/logs/final.log
+
+$(TILE)/final/final.gds: $(TILE)/final/final.def
+	$(call stream,$(TILE)/final,te_tile,$(CELL_GDS))
+
+# hand-off views, one corner a session
+$(TILE)/views.stamp: $(TILE)/final/final.odb FORCE
+	$(call stamp,$(TILE)/final/final.odb flow/te_tile/views.tcl $(KIT) $(TILE_FLOW))
+
+$(TILE_VIEWS) &: $(TILE)/views.stamp
+	for corner in SS TT FF; do \
+	  KIT_CORNER=$$corner $(OPENROAD) flow/te_tile/views.tcl 2>&1 | tee $(TILE)/logs/views_$$corner.log; \
+	done
 
 $(TILE)/abstract.stamp: $(TILE)/place.odb FORCE
 	$(call stamp,$(TILE)/place.odb flow/te_tile/abstract.tcl $(KIT) $(TILE_FLOW))
@@ -101,6 +161,8 @@ check-tile: $(TILE)/place.odb
 	$(PYTHON) scripts/check_floorplan.py te_tile $(TILE)/place.def $(TILE)/synth.v
 
 # te_top
+$(TOP)/%: THREADS := $(TOP_THREADS)
+top-%: THREADS := $(TOP_THREADS)
 TOP_FLOW := flow/te_top/settings.tcl flow/te_top/func.sdc
 
 top-synth: $(TOP)/synth.v
@@ -156,6 +218,17 @@ $(TOP)/reports/channel_congestion.rpt: $(TOP)/congestion.stamp
 
 check-top: $(TOP)/place.odb
 	$(PYTHON) scripts/check_floorplan.py te_top $(TOP)/place.def $(TOP)/synth.v
+
+# sign-off
+# Every level from its committed sources to GDS, then the sign-off command
+# and the project's own checks. A level's run is judged before the top's.
+signoff: signoff-tile
+
+signoff-tile: tile-final tile-views tile-congestion
+	signoff run signoff/te_tile.toml --out build/signoff/te_tile 2>&1 | tee build/signoff_te_tile.log
+	$(MAKE) scan-shift-tile layout-figures-tile reset-x latency
+
+include scripts/checks.mk
 
 # the test command: model, cases, bench and mutants at both levels, the tile
 # through global placement with its floorplan check, and the early checks

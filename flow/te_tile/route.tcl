@@ -1,21 +1,50 @@
 source flow/te_tile/settings.tcl
 source flow/scripts/reports.tcl
 
-read_db build/te_tile/place.odb
-source flow/scripts/kit.tcl
+# libraries first, so that the clock tree builder finds each cell's master
+source flow/scripts/corners.tcl
+read_db build/te_tile/cts.odb
 source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+set ::clock_tree_built 1
 read_sdc flow/te_tile/func.sdc
 
 # global route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+file mkdir build/te_tile/reports
 file delete build/te_tile/reports/congestion.rpt
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file build/te_tile/reports/congestion.rpt
+
+# repair on global-route parasitics
+# The scan enable network is repaired too, with its case analysis released.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 6 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
 write_db build/te_tile/route.odb
 
 # timing on global-route parasitics
 estimate_parasitics -global_routing
+report_path_list build/te_tile/reports/route_path_list.rpt 50
+report_vt_share build/te_tile/reports/route_vt.rpt
+report_design_area
 report_wns -digits 1
 report_tns -digits 1
-report_path_list build/te_tile/reports/route_path_list.rpt 50
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,18 @@
+read_db build/te_tile/detail.odb
+source flow/scripts/kit.tcl
+source flow/scripts/checks.tcl
+source flow/scripts/reports.tcl
+
+# fill
+# Each threshold flavour has its own implant, so each gets its own fillers.
+filler_placement [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+global_connect
+check_placement -verbose
+check_supplies
+
+file mkdir build/te_tile/final
+write_db build/te_tile/final/final.odb
+write_def build/te_tile/final/final.def
+write_verilog build/te_tile/final/final.v
+report_vt_share build/te_tile/reports/final_vt.rpt
+report_design_area
