@@ -78,6 +78,12 @@ value in the same time step.
      - 2197
      - 3 min
      - PASS
+   * - ``build/te_tile/final/final.odb`` (``make scan-shift-tile``)
+     - 2 (1940, 1941)
+     - even, odd
+     - 2197
+     - 3 min
+     - PASS
    * - ``build/te_top/place.odb`` with ``build/te_tile/place.odb``
      - 20 (16 through the tiles of 1940 or 1941, three of 3012 to 3013 on
        ``core_clk``, one of 328 on ``cfg_clk``), 40,413 in all
@@ -223,11 +229,11 @@ openroad) with the floorplan check's own reader and holds:
 
 The floorplan check now also prints the SLVT share of the placed design.
 
-No final database exists yet, so the target ran on the latest database of
-each level. For the tile's global route, the flow's ``tile-congestion`` target
-had not run, so the gather report was written under ``build/checks`` by the
-flow's own ``report_box_congestion`` and ``unit_box`` from
-``build/te_tile/route.odb``:
+The tile ran on its final database with the flow's own gather report
+(``make layout-figures-tile``). Before those existed, the target ran on the
+clock-tree and global-route databases, with a gather report written under
+``build/checks`` by the flow's ``report_box_congestion`` and ``unit_box`` from
+``build/te_tile/route.odb``. The flow's report later came out identical:
 
 .. code-block:: text
 
@@ -256,6 +262,12 @@ flow's own ``report_box_congestion`` and ``unit_box`` from
      - no report
      - FAIL, no gather report
    * - ``build/te_tile/route.odb``
+     - 22.3% (6817 of 30582)
+     - 60.7%
+     -
+     - 0 on M2 to M6, no marker
+     - PASS
+   * - ``build/te_tile/final/final.odb``
      - 22.3% (6817 of 30582)
      - 60.7%
      -
@@ -364,16 +376,14 @@ The RTL patches are applied to a copy of ``rtl/`` under ``build/checks``
 Not run yet
 -----------
 
-No final database, final netlist or SPEF exists yet at either level, so no
-check has run on its sign-off input. The scan shift and layout figures ran
-on the placed, clock-tree and global-route databases above, and flat timing
-only as the trial. Once the final databases and the sign-off runs of both
-levels exist, ``make own-checks`` runs every target with its defaults:
+The tile's final database passed the scan shift and the layout figures.
+The top has no final database yet, and neither level has a sign-off run, so
+the top's scan shift and layout figures ran only on its placed database and
+flat timing only as the trial. Once the top's final database and the sign-off
+runs of both levels exist, ``make own-checks`` runs every target with its
+defaults:
 
-* ``scan-shift-tile`` and ``scan-shift-top`` on ``build/te_tile/final/final.odb``
-  and ``build/te_top/final/final.odb``,
-* ``layout-figures-tile`` with the flow's own
-  ``build/te_tile/reports/gather_congestion.rpt``, and ``layout-figures-top``,
+* ``scan-shift-top`` and ``layout-figures-top`` on ``build/te_top/final/final.odb``,
 * ``flat-timing`` on ``build/signoff/te_top`` and ``build/signoff/te_tile``
   (``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef``).
 
