@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is a run that decided something. Slack is at SS with 5% OCV and the
-specification's uncertainty, with ideal clocks before the clock tree. Area is
+specification's uncertainty, with ideal clocks before the clock tree; hold
+after the clock tree is at FF. Area is
 standard-cell area.
 
 .. list-table::
@@ -88,6 +89,16 @@ standard-cell area.
      - not run
      - 3,946
      - `Tile trial placement`_
+   * - ``tile-final-1``
+     - b39a42e
+     - GDS, complete sign-off run
+     - +37.4
+     - 0
+     - +3.7
+     - 0 on M2 to M6, none over the gather
+     - 0 router markers, 0 judged DRC
+     - 4,206 (30,582 cells)
+     - `tile-final-1.rst <tile-final-1.rst>`_
    * - ``top-floorplan-1``
      - 1a1f53b before its commit
      - floorplan, stopped by ``check_macros``

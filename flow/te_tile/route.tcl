@@ -20,9 +20,11 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
 
 # repair on global-route parasitics
 # The scan enable network is repaired too, with its case analysis released.
+# Slew is repaired with a margin, because the extracted wires of the input
+# port delay cells read up to 11% slower than the global route's estimate.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
