@@ -198,69 +198,45 @@ module te_spine (
     assign leg_res_row[pair] = vertical_res_row;
   end
 
-  // pairs
+  // pairs, one pair stage beside each tile
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
-    logic         pair_rst_n;
-    logic         pair_chunk_valid;
-    logic         pair_half;
-    logic         pair_vector_end;
-    logic         pair_job_last;
-    logic [511:0] pair_data;
-    logic [1:0][7:0] pair_starts;
-    logic [1:0]   pair_write;
-    logic [7:0]   pair_write_address;
-    logic [3:0]   pair_res_row;
-    logic [1:0]   pair_res_clear;
-    logic [1:0]   pair_result_credit;
-
-    te_spine_pair u_pair (
-      .core_clk           (core_clk),
-      .rst_n              (leg_rst_n[pair]),
-      .scan_en            (scan_en),
-      .chunk_valid        (leg_chunk_valid[pair]),
-      .chunk_half         (leg_half[pair]),
-      .chunk_vector_end   (leg_vector_end[pair]),
-      .chunk_job_last     (leg_job_last[pair]),
-      .chunk_data         (leg_data[pair]),
-      .chunk_starts       (leg_starts[pair]),
-      .write              (leg_write[pair]),
-      .write_address      (leg_write_address[pair]),
-      .res_row            (leg_res_row[pair]),
-      .res_clear          (leg_res_clear[pair]),
-      .result_credit      (leg_result_credit[pair]),
-      .pair_rst_n         (pair_rst_n),
-      .pair_chunk_valid   (pair_chunk_valid),
-      .pair_half          (pair_half),
-      .pair_vector_end    (pair_vector_end),
-      .pair_job_last      (pair_job_last),
-      .pair_data          (pair_data),
-      .pair_starts        (pair_starts),
-      .pair_write         (pair_write),
-      .pair_write_address (pair_write_address),
-      .pair_res_row       (pair_res_row),
-      .pair_res_clear     (pair_res_clear),
-      .pair_result_credit (pair_result_credit),
-      .tile_res_valid     (tile_res_valid[2 * pair +: 2]),
-      .tile_res_sum       (tile_res_sum[2 * pair +: 2]),
-      .tile_res_error     (tile_res_error[2 * pair +: 2]),
-      .return_res_valid   (return_res_valid[2 * pair +: 2]),
-      .return_res_sum     (return_res_sum[2 * pair +: 2]),
-      .return_res_error   (return_res_error[2 * pair +: 2])
-    );
-
     for (genvar side = 0; side < 2; side++) begin : g_side
-      assign tile_rst_n[2 * pair + side] = pair_rst_n;
-      assign tile_spine_valid[2 * pair + side] = pair_chunk_valid;
-      assign tile_spine_half[2 * pair + side] = pair_half;
-      assign tile_spine_data[2 * pair + side] = pair_data;
-      assign tile_res_row[2 * pair + side] = pair_res_row;
-      assign tile_res_clear[2 * pair + side] = pair_res_clear[side];
-      assign fetch_vector_end[2 * pair + side] = pair_vector_end;
-      assign fetch_job_last[2 * pair + side] = pair_job_last;
-      assign fetch_start[2 * pair + side] = pair_starts[side];
-      assign fetch_write[2 * pair + side] = pair_write[side];
-      assign fetch_write_address[2 * pair + side] = pair_write_address;
-      assign fetch_result_credit[2 * pair + side] = pair_result_credit[side];
+      localparam int TILE = 2 * pair + side;
+
+      te_spine_pair u_pair (
+        .core_clk           (core_clk),
+        .rst_n              (leg_rst_n[pair]),
+        .scan_en            (scan_en),
+        .chunk_valid        (leg_chunk_valid[pair]),
+        .chunk_half         (leg_half[pair]),
+        .chunk_vector_end   (leg_vector_end[pair]),
+        .chunk_job_last     (leg_job_last[pair]),
+        .chunk_data         (leg_data[pair]),
+        .chunk_start        (leg_starts[pair][8 * side +: 8]),
+        .write              (leg_write[pair][side]),
+        .write_address      (leg_write_address[pair]),
+        .res_row            (leg_res_row[pair]),
+        .res_clear          (leg_res_clear[pair][side]),
+        .result_credit      (leg_result_credit[pair][side]),
+        .pair_rst_n         (tile_rst_n[TILE]),
+        .pair_chunk_valid   (tile_spine_valid[TILE]),
+        .pair_half          (tile_spine_half[TILE]),
+        .pair_vector_end    (fetch_vector_end[TILE]),
+        .pair_job_last      (fetch_job_last[TILE]),
+        .pair_data          (tile_spine_data[TILE]),
+        .pair_start         (fetch_start[TILE]),
+        .pair_write         (fetch_write[TILE]),
+        .pair_write_address (fetch_write_address[TILE]),
+        .pair_res_row       (tile_res_row[TILE]),
+        .pair_res_clear     (tile_res_clear[TILE]),
+        .pair_result_credit (fetch_result_credit[TILE]),
+        .tile_res_valid     (tile_res_valid[TILE]),
+        .tile_res_sum       (tile_res_sum[TILE]),
+        .tile_res_error     (tile_res_error[TILE]),
+        .return_res_valid   (return_res_valid[TILE]),
+        .return_res_sum     (return_res_sum[TILE]),
+        .return_res_error   (return_res_error[TILE])
+      );
     end
   end
 
