@@ -33,20 +33,32 @@ proc swap_scan_flops {enable_port} {
 }
 
 # Orders instances along a snake of horizontal bands, left to right in one
-# band and right to left in the next, so that chain wires stay short.
-proc snake_order {insts band} {
+# band and right to left in the next, so that chain wires stay short. Given
+# column edges (um), the snake covers one column after the other, up the
+# first and down the next, and never jumps across what lies on an edge.
+proc snake_order {insts band {edges {}}} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set keyed {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
+    set column 0
+    foreach edge $edges {
+      if {$x >= $edge * $dbu} {
+        incr column
+      }
+    }
     set row [expr {int($y / ($band * $dbu))}]
+    if {$column % 2} {
+      set row [expr {-$row}]
+    }
     set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along [$inst getName] $inst]
+    lappend keyed [list $column $row $along [$inst getName] $inst]
   }
-  set keyed [lsort -index 2 $keyed]
+  set keyed [lsort -index 3 $keyed]
+  set keyed [lsort -integer -index 2 $keyed]
   set keyed [lsort -integer -index 1 $keyed]
   set keyed [lsort -integer -index 0 $keyed]
-  return [lmap key $keyed { lindex $key 3 }]
+  return [lmap key $keyed { lindex $key 4 }]
 }
 
 proc nearest_inst {insts bterm} {
@@ -68,7 +80,7 @@ proc nearest_inst {insts bterm} {
 
 # Stitches the scan flops of one clock into chains of equal length, in snake
 # order, from scan_in[k] to scan_out[k] for each {in out} pair of ports.
-proc stitch_scan_chains {clock ports band} {
+proc stitch_scan_chains {clock ports band {edges {}}} {
   set block [ord::get_db_block]
   set flops {}
   foreach reg [all_registers -clock [get_clocks $clock] -edge_triggered] {
@@ -77,7 +89,7 @@ proc stitch_scan_chains {clock ports band} {
       lappend flops $inst
     }
   }
-  set flops [snake_order $flops $band]
+  set flops [snake_order $flops $band $edges]
   set count [llength $ports]
   set total [llength $flops]
   if {$total < $count} {

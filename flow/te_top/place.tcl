@@ -15,15 +15,25 @@ read_sdc flow/te_top/func.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 # pair, leg and configuration stages
-# Each pair's spine stage and its left tile's fetch unit belong in the left
-# fetch strip, the right tile's fetch unit in the right one, beside the pins
-# that they drive, and the two AXI4-Lite register slices in the channels
-# between pairs, over the coded buffers' column. Left free, the placer put
-# the pair stages in the hub, and their wires then crossed the tiles, where
-# no horizontal layer is free. Regions make the placer diverge in this
-# L-shaped core (GPL-0304), so the cells are moved into their boxes after
-# global placement, in the order the placer gave them, and legalized there.
+# Each tile's pair stage and fetch unit belong in the fetch strip beside it,
+# next to the pins that they drive, and the two AXI4-Lite register slices in
+# the channels between pairs, over the coded buffers' column. Left free, the
+# placer put the pair stages in the hub, and their wires then crossed the
+# tiles, where no horizontal layer is free. Regions make the placer diverge
+# in this L-shaped core (GPL-0304), so the cells are moved into their boxes
+# after global placement, in the order the placer gave them, and legalized
+# there.
+proc held_by {name prefixes} {
+  foreach prefix $prefixes {
+    if {[string first $prefix $name] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc hold_in_box {name box prefixes} {
+  global held_prefixes
   set block [ord::get_db_block]
   lassign $box lx ly ux uy
   set region [odb::dbRegion_create $block $name]
@@ -35,19 +45,14 @@ proc hold_in_box {name box prefixes} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
     set plain [string map {\\ ""} [$inst getName]]
-    set member 0
-    foreach prefix $prefixes {
-      if {[string first $prefix $plain] == 0} {
-        set member 1
-        break
-      }
-    }
     lassign [$inst getLocation] x y
-    if {$member} {
+    if {[held_by $plain $prefixes]} {
       lappend members [list $x $y $inst]
-    } elseif {$x >= $lx && $x < $ux && $y >= $ly && $y < $uy && [$inst getPlacementStatus] eq "PLACED"} {
+    } elseif {$x >= $lx && $x < $ux && $y >= $ly && $y < $uy && [$inst getPlacementStatus] eq "PLACED"
+              && ![held_by $plain $held_prefixes]} {
       # The legalizer keeps every other cell out of the box, so the cells
-      # already there join the group where they are.
+      # already there join the group where they are. A cell that another box
+      # holds is left for that box.
       $group addInst $inst
       incr occupants
     }
@@ -96,37 +101,70 @@ foreach inst [$block getInsts] {
     set buffer_box($tile) [$inst getBBox]
   }
 }
+# hub units
+# The placer draws the sequencer, the configuration registers and parts of
+# the spine root up the vertical leg towards the configuration port, and
+# their wires to the hub then run down over tile 1, where only M7 is free.
+# Every such cell above the hub strip is moved straight down into the hub.
+set strip [expr {round(($hub_strip - $macro_halo) * $dbu)}]
+set hub_top [expr {[$tile_box(0) yMin] - $strip - $halo}]
+set hub_right [$tile_box(6) xMin]
+set hub_units {u_sequencer/ u_spine/u_root/ u_drain/ u_ingress/ u_act_store/ u_offset_table/ u_reset/ u_cfg/}
+set pulled 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set plain [string map {\\ ""} [$inst getName]]
+  if {![held_by $plain $hub_units] || [held_by $plain {u_cfg/u_port/ u_cfg/u_link_}]} continue
+  lassign [$inst getLocation] x y
+  if {$x < $hub_right && $y >= [$tile_box(0) yMin] - $halo} {
+    $inst setLocation $x [expr {$hub_top - [[$inst getMaster] getHeight]}]
+    incr pulled
+  }
+}
+puts "place: $pulled cells of the hub units moved down from the vertical leg"
+
+set boxes {}
 for {set pair 0} {$pair < 4} {incr pair} {
   set left [expr {2 * $pair}]
   set right [expr {2 * $pair + 1}]
   set ly [$tile_box($left) yMin]
   set uy [$tile_box($left) yMax]
-  hold_in_box strip_$left \
+  lappend boxes strip_$left \
     [list [expr {[$tile_box($left) xMax] + $halo}] $ly [expr {[$buffer_box($left) xMin] - $halo}] $uy] \
-    [list "u_spine/g_pair\[$pair\].u_pair/" "g_fetch\[$left\].u_fetch/"]
-  hold_in_box strip_$right \
+    [list "u_spine/g_pair\[$pair\].g_side\[0\].u_pair/" "g_fetch\[$left\].u_fetch/"]
+  lappend boxes strip_$right \
     [list [expr {[$buffer_box($right) xMax] + $halo}] $ly [expr {[$tile_box($right) xMin] - $halo}] $uy] \
-    [list "g_fetch\[$right\].u_fetch/"]
+    [list "u_spine/g_pair\[$pair\].g_side\[1\].u_pair/" "g_fetch\[$right\].u_fetch/"]
 }
-# The leg stages sit at the foot of their legs, over the centre columns:
-# the vertical one in the hub strip under pair 0, the horizontal one in the
-# spine channel over pair 3.
-set strip [expr {round(($hub_strip - $macro_halo) * $dbu)}]
-hold_in_box leg_vertical \
-  [list [expr {[$tile_box(0) xMax] + $halo}] [expr {[$tile_box(0) yMin] - $strip}] \
-    [expr {[$tile_box(1) xMin] - $halo}] [expr {[$tile_box(0) yMin] - $halo}]] \
+# The leg stages sit at the foot of their legs, under or over the coded
+# buffers' columns, so that every leg wire runs up a column to the pair
+# stages on both sides of it: the vertical one in the hub strip under pair 0,
+# the horizontal one in the spine channel over pair 3.
+lappend boxes leg_vertical \
+  [list [$buffer_box(0) xMin] [expr {[$tile_box(0) yMin] - $strip}] \
+    [$buffer_box(1) xMax] [expr {[$tile_box(0) yMin] - $halo}]] \
   [list "u_spine/u_leg_vertical/"]
 set channel [expr {round(($spine_channel - $core_margin - $macro_halo) * $dbu)}]
-hold_in_box leg_horizontal \
-  [list [expr {[$tile_box(6) xMax] + $halo}] [expr {[$tile_box(6) yMax] + $halo}] \
-    [expr {[$tile_box(7) xMin] - $halo}] [expr {[$tile_box(6) yMax] + $channel}]] \
+lappend boxes leg_horizontal \
+  [list [$buffer_box(6) xMin] [expr {[$tile_box(6) yMax] + $halo}] \
+    [$buffer_box(7) xMax] [expr {[$tile_box(6) yMax] + $channel}]] \
   [list "u_spine/u_leg_horizontal/"]
-foreach {slice below} {u_link_lower 0 u_link_upper 2} {
+# The port of the configuration interface shares the channel under pair 2
+# with the upper slice, so the AXI4-Lite wires come straight down from
+# their pins over the coded buffers and need no horizontal track there.
+foreach {name below units} {lower 0 {u_cfg/u_link_lower/} upper 2 {u_cfg/u_link_upper/ u_cfg/u_port/}} {
   set above [expr {$below + 2}]
-  hold_in_box cfg_$slice \
+  lappend boxes cfg_$name \
     [list [expr {[$tile_box($below) xMax] + $halo}] [expr {[$tile_box($below) yMax] + $halo}] \
       [expr {[$tile_box([expr {$below + 1}]) xMin] - $halo}] [expr {[$tile_box($above) yMin] - $halo}]] \
-    [list "u_cfg/$slice/"]
+    $units
+}
+set held_prefixes {}
+foreach {name box prefixes} $boxes {
+  lappend held_prefixes {*}$prefixes
+}
+foreach {name box prefixes} $boxes {
+  hold_in_box $name $box $prefixes
 }
 detailed_placement
 
@@ -140,10 +178,114 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# leg and return repeaters
+# Every wire from a leg stage gets a repeater just outside each pair that it
+# feeds, straight above or below its leg register: in the hub strip under
+# pair 0, the channels under pairs 1 and 2, and the spine channel over pair
+# 3. From there each branch runs along a buffer column and turns once into
+# each fetch strip. Repair would put its own buffers on the wires' Steiner
+# points over the coded buffers, and the legalizer would pull them, and the
+# wires with them, into a fetch strip. Returns to the hub get the same
+# treatment the other way: those of pairs 0 to 2 a repeater in the hub strip
+# straight under their fetch strip, so that they come down the strip and
+# turn in the hub strip and not over tile 1, and those of pair 3 one in the
+# spine channel above their strip and one at the hub's edge, so that they
+# reach the hub along the channel and not across tile 6.
+proc plain_name {object} {
+  return [string map {\\ ""} [$object getName]]
+}
+
+proc output_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Buffers the given loads of their net at (x, y) um and returns the new
+# buffer's input.
+proc add_repeater {loads x y} {
+  set pins [lmap iterm $loads { sta_pin $iterm }]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets -of_objects [lindex $pins 0]] \
+    -load_pins $pins -location [list $x $y] -buffer_name leg_repeater -net_name leg_trunk
+  set buffer [[output_iterm [[lindex $loads 0] getNet]] getInst]
+  return [$buffer findITerm A]
+}
+
+set edge_y(0) [expr {double([$tile_box(0) yMin] - $halo) / $dbu - 0.5}]
+set edge_y(1) [expr {([$tile_box(0) yMax] + [$tile_box(2) yMin]) / 2.0 / $dbu}]
+set edge_y(2) [expr {([$tile_box(2) yMax] + [$tile_box(4) yMin]) / 2.0 / $dbu}]
+set edge_y(3) [expr {double([$tile_box(6) yMax] + $halo) / $dbu + 0.5}]
+set legs {}
+set returns {}
+foreach net [$block getNets] {
+  set driver [output_iterm $net]
+  if {$driver eq ""} continue
+  set source [plain_name [$driver getInst]]
+  set loads [dict create]
+  set hub_loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    set name [plain_name [$iterm getInst]]
+    if {[regexp {^u_spine/g_pair\[(\d)\]\.} $name -> pair]} {
+      dict lappend loads $pair $iterm
+    } elseif {[held_by $name {u_spine/u_root/}]} {
+      lappend hub_loads $iterm
+    }
+  }
+  if {[dict size $loads] && [held_by $source {u_spine/u_leg_}]} {
+    lappend legs $driver $loads
+  } elseif {[llength $hub_loads] && [regexp {^(?:u_spine/g_pair\[(\d)\]|g_fetch\[(\d)\])\.} $source -> pair tile]} {
+    if {$pair eq ""} {
+      set pair [expr {$tile / 2}]
+    }
+    lappend returns $driver $hub_loads $pair
+  }
+}
+set repeaters 0
+foreach {driver loads} $legs {
+  set x [expr {double([lindex [[$driver getInst] getLocation] 0]) / $dbu}]
+  set next {}
+  foreach pair {3 2 1 0} {
+    if {![dict exists $loads $pair]} continue
+    set branch [dict get $loads $pair]
+    if {$pair == 1 && $next ne ""} {
+      lappend branch $next
+    }
+    set next [add_repeater $branch $x $edge_y($pair)]
+    incr repeaters
+  }
+}
+set hub_edge [expr {double($hub_right) / $dbu - 3.0}]
+foreach {driver loads pair} $returns {
+  set x [expr {double([lindex [[$driver getInst] getLocation] 0]) / $dbu}]
+  if {$pair == 3} {
+    set loads [list [add_repeater $loads $hub_edge $edge_y(3)]]
+    incr repeaters
+  } else {
+    set pair 0
+  }
+  add_repeater $loads $x $edge_y($pair)
+  incr repeaters
+}
+puts "place: $repeaters repeaters on [expr {[llength $legs] / 2}] leg wires and [expr {[llength $returns] / 3}] returns"
+detailed_placement
+
 # scan chains
 # Bits 16 to 18 carry the top's core_clk flops and bit 19 its cfg_clk flops.
-stitch_scan_chains core_clk {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]} {scan_in[18] scan_out[18]}} 2.16
-stitch_scan_chains cfg_clk {{scan_in[19] scan_out[19]}} 2.16
+# The snake runs up and down columns split at the edges of the coded buffer
+# columns and at the inner corner, so that no chain wire crosses a tile or
+# a pair of coded buffers sideways.
+set edges [lmap edge [list [$buffer_box(0) xMin] [$buffer_box(1) xMax] $hub_right \
+  [$buffer_box(6) xMin] [$buffer_box(7) xMax]] { expr {double($edge) / $dbu} }]
+stitch_scan_chains core_clk {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]} {scan_in[18] scan_out[18]}} 2.16 $edges
+stitch_scan_chains cfg_clk {{scan_in[19] scan_out[19]}} 2.16 $edges
 
 # port buffers
 # buffer_ports skips scan_en, which case analysis holds, and repair buffers

@@ -11,7 +11,9 @@ read_sdc flow/te_top/func.sdc
 
 # global route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+foreach {layers adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 file delete build/te_top/reports/congestion.rpt
 global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file build/te_top/reports/congestion.rpt
