@@ -198,7 +198,7 @@ top. The placement is in ``te_top_route_1.png``.
      - -899.8, -7,928.2
 
 The two failing placed endpoints are still the shift-only paths from
-``scan_in[10]`` and ``scan_in[11]`` to tile 5, and the next 46 are shift-only paths to the
+``scan_in[10]`` and ``scan_in[11]`` to tile 5, and the next ten are shift-only paths to the
 other tiles. The worst path that is not a shift path is +103.6 ps
 (``u_cfg/start_request`` to ``noc_in_ready``). ``check-top`` passes
 every item, with chains of 3,717, 3,718, 3,718 and 328 flops.
