@@ -7,9 +7,10 @@ R1 to R11 came from that review. Cases A to E came from reading the corrected
 plan against its own rules. The specification and the interface manual
 contain all fixes below.
 
-No result of a run named in the last column is recorded yet. The testbench
-runs are listed in the verification section of the specification, and the
-flow runs and checks in its sign-off plan.
+The testbench runs are listed in the verification section of the
+specification, and the flow runs and checks in its sign-off plan. Results
+of the flow runs are recorded in the run table, under the run names given
+here.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +29,8 @@ flow runs and checks in its sign-off plan.
      - Serious
      - Lane ``i`` selects bytes ``i`` to 63. The gather grows from 784 to 904
        byte inputs, about 15% more wiring
-     - Testbench run ``test=r1_words``. Tile trial global route over the
-       gather with 904 inputs, and the gather overflow check
+     - Testbench run ``test=r1_words``. Gather overflow check on the routed
+       tile (run ``tile-final-1``: no overflow on M2 to M6 over the gather)
    * - R2
      - Two one-chunk vectors of 16 words per tile reach C6 16 cycles apart,
        but the drain needs 32 cycles, so half of the first vector's beats
@@ -77,7 +78,8 @@ flow runs and checks in its sign-off plan.
      - A 20 um hub strip between the hub and the lowest pair reaches that
        edge and holds the ``res_out_`` pins and output registers
      - Floorplan check of pin sides. Top trial global route without
-       overflow on the ``res_out_`` nets
+       overflow on the ``res_out_`` nets (run ``top-route-1``: none in the
+       hub strip or on the result stream)
    * - R7
      - At least 1,170 wires (spine 578, coded-buffer writes 268, NoC data
        260, results 64) crossed the mouth of a 24 um spine channel against
@@ -86,7 +88,7 @@ flow runs and checks in its sign-off plan.
      - Coded-buffer writes ride the spine's data field, each pair receives
        only its own two start addresses, and the channel is 45 um wide
      - Top trial global route, whose congestion map must show no overflow at
-       the mouth
+       the mouth (run ``top-route-1``: none at the mouth)
    * - R8
      - With 40 words per chunk in tile 0 and 20 in tile 1, tile 1 waits about
        half of the time, because chunks are paced by the slowest tile
@@ -101,7 +103,8 @@ flow runs and checks in its sign-off plan.
      - Minor
      - The latency table counts five edges, and the release round trip is
        counted with the fetch read included
-     - Latency check
+     - Latency check (``make latency``: 5 edges from bank read to every
+       window)
    * - R10
      - With eight MAC lanes a word issued every cycle collides at C2 with the
        second half of the word before it

@@ -332,7 +332,10 @@ Latencies are counted from the RTL in rising edges of ``core_clk``.
 
 All tiles see the chunk at the same edge, because each leg and each pair
 has one stage. The horizontal leg has one pair and the vertical leg
-three, so the vertical leg stage drives three pair stages.
+three, so the vertical leg stage drives three pair stages. A pair stage is
+one register set per tile, placed in that tile's fetch strip, so the leg's
+wires have loads on both sides of the coded buffers and run up the buffer
+columns.
 
 Requests that meet
 ------------------
@@ -464,17 +467,17 @@ from the RTL of ``te_spine`` and ``te_ingress``.
      - 904
 
 In 45 um the mouth has 1,250 M2 tracks (36 nm pitch), 937 M4 tracks (48 nm)
-and 703 M6 tracks (64 nm), 2,890 in all. The global router derates each
-layer by 25%, which leaves 2,167 usable tracks, so the 904 wires take 42% of
-them. To keep at most half of the usable tracks at the mouth, where the wires
+and 703 M6 tracks (64 nm), 2,890 in all. The global router derates M2 and M4 by
+25% and M6 by 15%, which leaves 2,238 usable tracks, so the 904 wires take
+40% of them. To keep at most half of the usable tracks at the mouth, where the wires
 turn towards the buffer columns, the channel must be at least
 904 / (0.5 x 48.2 tracks per um) = 37.5 um wide, and 45 um leaves room for
 the ingress queue beside the ``noc_in_`` pins.
 
 The vertical leg carries its three pairs' spine (595 wires), their returns
 (228) and the AXI4-Lite stages (76) over the two buffer columns of the lowest
-pair. The 1,385 M5 and 1,039 M7 tracks there leave 1,818 usable tracks, of
-which the 899 wires take 49%.
+pair. The 1,385 M5 and 1,039 M7 tracks there leave 2,060 usable tracks at a 15%
+derate, of which the 899 wires take 44%.
 
 Channels between the pairs are 12 um, the limit for channels between tiles.
 They hold the pipeline stages of the AXI4-Lite path from its pins to the

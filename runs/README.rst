@@ -129,6 +129,26 @@ standard-cell area.
      - not run
      - 7,144 (39,800 cells)
      - `top-trial-placement.rst <top-trial-placement.rst>`_
+   * - ``top-place-3``
+     - abfec26
+     - global placement
+     - -30.8
+     - -51.6
+     - +21.6
+     - n/a
+     - not run
+     - 7,143 (40,006 cells)
+     - `top-route-1.rst <top-route-1.rst>`_
+   * - ``top-route-1``
+     - abfec26
+     - global route, 30 rounds
+     - -899.8 (-30.8 placed)
+     - -7,928.2
+     - not read
+     - 3 on M6 in pair 2, none at the mouth, hub strip or result stream
+     - not run
+     - 7,143 (40,006 cells)
+     - `top-route-1.rst <top-route-1.rst>`_
    * - ``function-1``
      - 7b702c7
      - bench, coverage, mutants
