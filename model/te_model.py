@@ -228,6 +228,47 @@ def arbitrate(loader_requests, read_requests):
     return grants
 
 
+def wait_cycles(words, mac_lanes=16):
+    """WAIT_CYCLES of one job from words[chunk][tile], each tile's word count in every chunk, in job order.
+
+    Times are C0 edges. Chunks 0 and 1 reach C0 at edges 0 and 1, and chunk
+    c+2 no earlier than the release round trip after the latest C0 edge of
+    chunk c's last word. A tile issues a word every 16 // mac_lanes cycles
+    and starts a chunk when the chunk has arrived and its previous word has
+    gone. A cycle counts once when any tile, having finished a chunk, waits
+    for its next one, so the job's first chunk and the drain after the last
+    word add nothing. This holds only while no loader beat meets a chunk read
+    and the drain never holds a vector's last word.
+    """
+    if mac_lanes not in (8, 16):
+        raise ValueError("MAC lanes per tile are 8 or 16")
+    gap = LANES // mac_lanes
+    round_trip = 11 if mac_lanes == 16 else 12
+
+    arrivals = []
+    last_words = []
+    free = [0] * TILES
+    waiting = set()
+    for chunk, counts in enumerate(words):
+        if len(counts) != TILES or min(counts) < 1:
+            raise ValueError("every tile has at least one word in every chunk")
+        if chunk < 2:
+            arrival = chunk
+        else:
+            arrival = max(arrivals[-1] + 1, max(last_words[chunk - 2]) + round_trip)
+        arrivals.append(arrival)
+
+        ends = []
+        for tile, count in enumerate(counts):
+            begin = max(arrival, free[tile]) if chunk else arrival
+            if chunk:
+                waiting.update(range(free[tile], begin))
+            ends.append(begin + gap * (count - 1))
+            free[tile] = begin + gap * count
+        last_words.append(ends)
+    return len(waiting)
+
+
 class Engine:
     def __init__(self, mac_lanes=16):
         if mac_lanes not in (8, 16):

@@ -690,11 +690,16 @@ module te_top_tb;
     job_started = 1'b0;
   endtask
 
-  task automatic check_counters(input bit figures, input bit no_waits, input longint least_waits);
+  task automatic check_counters(input bit figures, input bit exact, input logic [31:0] waits_16,
+                                input logic [31:0] waits_8);
     logic [31:0] busy;
     logic [31:0] waits;
     logic [31:0] stalls;
+    logic [31:0] lanes;
+    logic [31:0] expected_waits;
     longint span;
+    read_register(CONFIG, lanes);
+    expected_waits = (lanes[7:0] == 8'd8) ? waits_8 : waits_16;
     read_register(BUSY_CYCLES, busy);
     read_register(WAIT_CYCLES, waits);
     read_register(STALL_CYCLES, stalls);
@@ -703,10 +708,9 @@ module te_top_tb;
       fail($sformatf("BUSY_CYCLES %0d for a job seen at the ports for %0d cycles", busy, span));
     if (waits > busy)
       fail($sformatf("WAIT_CYCLES %0d over BUSY_CYCLES %0d", waits, busy));
-    if (no_waits && waits != 0)
-      fail($sformatf("WAIT_CYCLES %0d in a job whose tiles never wait", waits));
-    if (longint'(waits) < least_waits)
-      fail($sformatf("WAIT_CYCLES %0d, at least %0d expected from the uneven tiles", waits, least_waits));
+    if (exact && waits != expected_waits)
+      fail($sformatf("WAIT_CYCLES %0d, expected %0d from the tiles' word counts at %0d lanes", waits,
+                     expected_waits, lanes[7:0]));
     if (longint'(stalls) != stall_count)
       fail($sformatf("STALL_CYCLES %0d, the ports show %0d", stalls, stall_count));
     if (figures) begin
@@ -832,7 +836,7 @@ module te_top_tb;
         end
         OP_THROUGHPUT: throughput(int'(a), int'(b), longint'(c));
         OP_CONFIG: check_config();
-        OP_COUNTERS: check_counters(a[0], a[1], longint'(b));
+        OP_COUNTERS: check_counters(a[0], a[1], b, c);
         OP_NOC_BOUND: noc_bound = int'(a);
         OP_JOB_TIME: begin
           slot_time[a[1:0]] = last_beat_cycle - job_start_cycle;

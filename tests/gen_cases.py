@@ -15,6 +15,7 @@ from model.te_model import (  # noqa: E402
     random_chunk,
     random_stream,
     to_signed,
+    wait_cycles,
 )
 
 CASES = ROOT / "tests" / "cases"
@@ -274,6 +275,13 @@ class Run:
     def bound(self, result, chunks, vectors, stalls=0):
         return 4 * (max(result.words) + 40 * chunks * vectors + 48 * vectors) + 2000 + stalls
 
+    def counters(self, figures=False, words=None):
+        """Check the job's counters, and WAIT_CYCLES exactly when words[chunk][tile] gives its word counts."""
+        if words is None:
+            self.emit(OP_COUNTERS, int(figures))
+        else:
+            self.emit(OP_COUNTERS, int(figures) | 2, wait_cycles(words, 16), wait_cycles(words, 8))
+
     def wait_done(self, result, chunks, vectors, stalls=0):
         self.emit(OP_WAIT_DONE, self.status(result), 0xFF, self.bound(result, chunks, vectors, stalls))
 
@@ -322,7 +330,7 @@ def workload():
     run.settle()
     first, result = run.job(0, chunks, vectors, chunks, 0)
     run.emit(OP_THROUGHPUT, first // 32, first // 32 + vectors - 1, result.products // vectors)
-    run.emit(OP_COUNTERS, 1 | 2)
+    run.counters(True, [[words] * TILES] * (chunks * vectors))
 
     # 33 extreme words per chunk over all 256 chunks push one row of every tile past INT32
     words = 33
@@ -341,15 +349,38 @@ def workload():
     wrapped = [result.sums[0][16 * tile + 2 * tile] for tile in range(TILES)]
     if not all((value > 0) == (tile % 2 == 1) for tile, value in enumerate(wrapped)):
         raise ValueError("the wrap job does not wrap")
-    run.emit(OP_COUNTERS, 2)
+    run.counters(words=[[words] * TILES] * 256)
 
     # tile 0 with twice the words of the others, so the others must wait for its releases
     chunks = 4
-    steps = [[full_words(run.rng, 32 if tile == 0 else 16) for tile in range(TILES)] for _ in range(chunks)]
+    counts = [32] + [16] * (TILES - 1)
+    steps = [[full_words(run.rng, counts[tile]) for tile in range(TILES)] for _ in range(chunks)]
     run.place(steps)
     run.settle()
     run.job(0, chunks, 1, 0, 0)
-    run.emit(OP_COUNTERS, 0, 16 * (chunks - 2) - 16)
+    run.counters(words=[counts] * chunks)
+
+    # each tile in turn with 3 words a chunk against 16, so that its own waits alone make WAIT_CYCLES
+    chunks, vectors, long, short, base = 4, 2, 16, 3, 100
+    for chunk in range(16, 16 + chunks * vectors):
+        run.load_chunk(chunk)
+    for step in range(chunks):
+        for tile in range(TILES):
+            for index, word in enumerate(full_words(run.rng, long)):
+                run.load(*coded_beat(tile, long * step + index, word))
+            for index, word in enumerate(full_words(run.rng, short)):
+                run.load(*coded_beat(tile, long * chunks + short * step + index, word))
+    for alone in range(TILES):
+        for step in range(chunks):
+            starts = [long * step] * TILES
+            starts[alone] = long * chunks + short * step
+            run.load(*offset_beat(base + chunks * alone + step, starts))
+    run.settle()
+    for alone in range(TILES):
+        counts = [long] * TILES
+        counts[alone] = short
+        run.job(16, chunks, vectors, chunks, base + chunks * alone)
+        run.counters(words=[counts] * (chunks * vectors))
     return run
 
 
@@ -413,7 +444,7 @@ def result_stall():
         run.ready(level, cycles)
     stalls = sum(cycles for level, cycles in pattern if level == 0)
     run.job(0, 1, 24, 1, 0, stalls)
-    run.emit(OP_COUNTERS, 0)
+    run.counters()
 
     # sixteen words per tile reach the shadow sixteen cycles apart, half a drain
     steps = [[random_stream(run.rng, 16) for _ in range(TILES)]]
@@ -427,7 +458,7 @@ def result_stall():
         run.ready(level, cycles)
     stalls = sum(cycles for level, cycles in pattern if level == 0)
     run.job(3, 1, 12, 1, 1, stalls)
-    run.emit(OP_COUNTERS, 0)
+    run.counters()
     return run
 
 
@@ -704,7 +735,7 @@ def fairness():
     run.wait_done(result, chunks, vectors)
     run.emit(OP_JOB_TIME, 1)
     run.emit(OP_CHECK_DELAY, 0, 1, chunks * vectors)
-    run.emit(OP_COUNTERS, 0)
+    run.counters()
     run.settle()
     run.emit(OP_NOC_BOUND, 0)
 
@@ -853,7 +884,7 @@ def axi_rules():
     run.settle()
     first, result = run.start(40, 2, 2, 1, 1)
     run.wait_done(result, 2, 2)
-    run.emit(OP_COUNTERS, 0)
+    run.counters()
     return run
 
 
@@ -895,7 +926,7 @@ def random_jobs(seed):
         running = reads
         run.idle(rng.randint(0, 50))
     run.emit(OP_WAIT_DONE, run.status(last), 0xFF, run.bound(last, *shape) + 2000)
-    run.emit(OP_COUNTERS, 0)
+    run.counters()
     return run
 
 

@@ -15,6 +15,7 @@ from model.te_model import (
     offset_beat,
     random_chunk,
     random_stream,
+    wait_cycles,
 )
 
 CLEAN = {"count_error": False, "position_error": False, "last_missing": False}
@@ -405,6 +406,38 @@ class RandomStreamTest(unittest.TestCase):
     def test_mac_lanes_must_be_8_or_16(self):
         with self.assertRaises(ValueError):
             Engine(mac_lanes=12)
+
+
+class WaitCyclesTest(unittest.TestCase):
+    def test_no_wait_condition(self):
+        for mac_lanes, least in ((16, 10), (8, 5)):
+            self.assertEqual(wait_cycles([[least] * 8] * 12, mac_lanes), 0)
+            self.assertGreater(wait_cycles([[least - 1] * 8] * 12, mac_lanes), 0)
+
+    def test_one_word_short_waits_every_second_chunk(self):
+        for chunks in range(3, 12):
+            self.assertEqual(wait_cycles([[9] * 8] * chunks), (chunks - 1) // 2)
+
+    def test_one_short_tile(self):
+        counts = [16] * 8
+        counts[5] = 3
+
+        # after the two chunks read at START, each chunk is paced by the long tiles
+        first_wait = 11 + 16 - 1 - 2 * 3
+        for chunks in range(3, 10):
+            self.assertEqual(wait_cycles([counts] * chunks), first_wait + (chunks - 3) * (16 - 3))
+
+    def test_long_tile_holds_the_others(self):
+        counts = [32] + [16] * 7
+        self.assertEqual(wait_cycles([counts] * 2), 0)
+        self.assertEqual(wait_cycles([counts] * 3), 11 + 31 - 32)
+        self.assertEqual(wait_cycles([counts] * 4), 10 + 16)
+
+    def test_every_tile_needs_a_word(self):
+        with self.assertRaises(ValueError):
+            wait_cycles([[1] * 7 + [0]])
+        with self.assertRaises(ValueError):
+            wait_cycles([[1] * 8], mac_lanes=12)
 
 
 if __name__ == "__main__":
