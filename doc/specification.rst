@@ -792,7 +792,9 @@ recorded yet.
        (count 16) per chunk, above the no-wait condition, and
        ``res_out_ready`` held high. Prints ``FIGURE products_per_cycle`` and
        ``FIGURE mac_lanes``, checks ``WAIT_CYCLES`` = 0 and gives the activity
-       for power
+       for power. Further jobs, in which one tile has twice the words of the
+       others or one tile alone is below the no-wait condition, check
+       ``WAIT_CYCLES`` exactly against the reference model
    * - ``test=r1_words``
      - A count-1 word with ``z_0`` = 63, a count-2 word with ``z_0`` = 0 and
        ``z_1`` = 62, and random short words. A gather sweep puts every lane
