@@ -159,6 +159,16 @@ standard-cell area.
      - n/a
      - n/a
      - `Function checks`_
+   * - ``function-2``
+     - d85088f
+     - bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Function checks after the pair stage change`_
 
 MAC lanes
 ---------
@@ -278,6 +288,29 @@ Survivors left:
   the accumulators equal outside reset for resets of three edges or more,
   and the interface's minimum is eight. The term is kept because the reset
   rule asks for the shadow to be cleared at once.
+
+Function checks after the pair stage change
+-------------------------------------------
+
+With one pair stage per tile (cc2f1fb) the top's mutant run left two new
+survivors, the inverted job-last flag of tile 5's pair stage and the reset
+term of a pair stage's clock-gate enable, and the score fell to 96.7% and
+85%. ``WAIT_CYCLES`` had been checked only as 0 or as a lower bound. The
+reference model now gives its exact value from each tile's word counts and
+the release round trip, and the workload run adds one job per tile in which
+that tile alone is below the no-wait condition (3 words a chunk against
+16). The flag mutant then reads 113 against 26 on one job and 91 and 68
+against 85 on others. Run ``function-2`` (d85088f, ``signoff run
+signoff/te_top.toml --only lock,design,bench,coverage,mutants``) gave 100%
+of the draw and 85% of the control mutants, with lines at 99.6% and
+branches at 98.9%.
+
+The pair stage's gate term survives. The registers behind that gate have
+no reset value, and every reader takes them only when the matching valid
+bit is 1. That bit is reset on its own and is set by the same chunk or
+write signal that opens the gate, so the registers are always reloaded
+before they are read. The two survivors above stay, for the reasons given
+there.
 
 Top trial placement
 -------------------
