@@ -122,3 +122,45 @@ incremental global route and detailed route of the 928 touched nets) showed
 The global route stage now repairs slew and capacitance with margins of 15%
 and 10% before detailed routing, and the tile is routed again from there.
 ``record`` stays open until a complete run is recorded.
+
+Second route (tile-final-2)
+---------------------------
+
+``make tile-views tile-final`` at 8aef4cd ran the global route stage again
+from the same clock tree database, now repairing slew and capacitance with
+margins of 15% and 10%. Repair resized 7 cells, and the router again reached
+zero markers in eight rounds. ``signoff run signoff/te_tile.toml --record``
+then passed every check but one, and its figures are in ``runs/signoff.csv``::
+
+    SIGNOFF OPEN te_tile (not signed off): 25 passed; open: electrical
+    fail slew/func/SS: 1 pins over; worst c0_zero[75]$_DFF_P_/D 0.3201 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-final-1
+     - tile-final-2
+   * - Setup WNS at SS (ps)
+     - +37.4
+     - +32.9
+   * - Hold at FF (ps)
+     - +3.7
+     - +3.9
+   * - Clock skew, port skew (ps)
+     - 26.4, 14.0
+     - 26.1, 13.7
+   * - Pins over the slew limit at SS
+     - 7 (worst 0.354 ns)
+     - 1 (0.32009 ns)
+   * - Power (workload, TT)
+     - 6.99 mW
+     - 7.22 mW
+   * - Static IR drop
+     - 0.22%
+     - 0.22%
+
+The power rose because the workload run now holds more jobs, which the
+mutant work added. The remaining pin is 0.09 ps over the limit, on a wire
+that read below it with global-route parasitics. It stays listed in
+``signoff/pending``.
