@@ -160,7 +160,7 @@ then passed every check but one, and its figures are in ``runs/signoff.csv``::
      - 0.22%
      - 0.22%
 
-The power rose because the workload run now holds more jobs, which the
-mutant work added. The remaining pin is 0.09 ps over the limit, on a wire
+The power differs because the workload run now holds more jobs (added by
+the mutant work), so its activity differs. The remaining pin is 0.09 ps over the limit, on a wire
 that read below it with global-route parasitics. It stays listed in
 ``signoff/pending``.
