@@ -162,5 +162,10 @@ then passed every check but one, and its figures are in ``runs/signoff.csv``::
 
 The power differs because the workload run now holds more jobs (added by
 the mutant work), so its activity differs. The remaining pin is 0.09 ps over the limit, on a wire
-that read below it with global-route parasitics. It stays listed in
-``signoff/pending``.
+that read below it with global-route parasitics. A second ECO session
+swapped only its driver (HB4xp67 to HB3xp67) and destroyed the wires of its
+two nets, but after the incremental global route the detailed router began
+track assignment over all 30,000 nets (143,995 vertical wires), which would
+have cost a full detailed route, so it was stopped. The pin stays listed in
+``signoff/pending``. Changing this cell's master in the clock tree stage
+would fix it at the next full route.
