@@ -167,5 +167,4 @@ swapped only its driver (HB4xp67 to HB3xp67) and destroyed the wires of its
 two nets, but after the incremental global route the detailed router began
 track assignment over all 30,000 nets (143,995 vertical wires), which would
 have cost a full detailed route, so it was stopped. The pin stays listed in
-``signoff/pending``. Changing this cell's master in the clock tree stage
-would fix it at the next full route.
+``signoff/pending`` until the next full route of the tile.
