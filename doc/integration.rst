@@ -78,7 +78,10 @@ Views
 -----
 
 The views are produced by the Makefile of the repository from a clean
-checkout. The hand-off target is planned and has not been run yet.
+checkout. The tile's views are written by ``make tile-views`` and
+``make tile-final`` into ``build/te_tile/views`` and ``build/te_tile/final``
+(run ``tile-final-2``). The top's are not written yet, because the top has
+no routed database.
 
 .. list-table::
    :header-rows: 1
@@ -107,8 +110,8 @@ Liberty models that depend on the SRAMs are estimates derated by 10%.
 Power
 -----
 
-No power figure has been measured yet. The table gives the run that will
-fill each figure.
+The table gives each figure and the run that gave it, or the run that
+will.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +121,7 @@ fill each figure.
      - Value
      - Run
    * - Power of one tile on the throughput workload
-     - to be measured
+     - 7.22 mW at TT (run ``tile-final-2``)
      - Sign-off run of ``te_tile``, power check, activity from
        ``test=workload``
    * - Total power of the block on the throughput workload
@@ -130,7 +133,7 @@ fill each figure.
      - Specified (6 mW for each of 8 coded buffers, 2 mW for each of 9
        256x64 SRAMs)
    * - Static IR drop inside a tile (limit 1.0%)
-     - to be measured
+     - 0.22% (run ``tile-final-2``)
      - IR-drop check of the tile's sign-off run
    * - Static IR drop at the top (limit 2.0%)
      - to be measured
