@@ -159,6 +159,16 @@ standard-cell area.
      - not run
      - 7,143 (40,006 cells)
      - `top-route-1.rst <top-route-1.rst>`_
+   * - ``top-cts-0``
+     - abfec26, trial clock tree script not landed
+     - clock tree, stopped in hold repair
+     - -203.8 (shift-only)
+     - n/a
+     - -291.1 before repair
+     - n/a
+     - not run
+     - n/a
+     - `top-cts-0.rst <top-cts-0.rst>`_
    * - ``function-1``
      - 7b702c7
      - bench, coverage, mutants
