@@ -9,8 +9,8 @@ its clock's register tree afterwards, so that the tree builder balances only
 the tiles (by the clock tree paths of their Liberty views) against the
 registers.
 
-The tree builder put the 8 tiles and the 11 spine clock gates on one macro
-tree, built the gated spine trees, and inserted 32 delay buffers to balance
+The tree builder put 19 sinks of ``core_clk``, the 8 tiles among them, on
+one macro tree, built the gated spine trees, and inserted 32 delay buffers to balance
 ``core_clk``. Setup repair left 8 endpoints, the worst of them shift-only
 paths to the tiles' ``scan_in`` pins (-203.8 ps at ``u_tile_5/scan_in[0]``).
 Hold repair then stopped::
