@@ -132,8 +132,15 @@ $(TILE)/detail.stamp: $(TILE)/route.odb FORCE
 $(TILE)/detail.odb: $(TILE)/detail.stamp
 	$(OPENROAD) flow/te_tile/detail.tcl 2>&1 | tee $(TILE)/logs/detail.log
 
-$(TILE)/final.stamp: $(TILE)/detail.odb FORCE
-	$(call stamp,$(TILE)/detail.odb flow/te_tile/final.tcl $(KIT) flow/scripts/checks.tcl flow/scripts/reports.tcl)
+$(TILE)/eco.stamp: $(TILE)/detail.odb FORCE
+	$(call stamp,$(TILE)/detail.odb flow/te_tile/eco_find.tcl flow/te_tile/eco.tcl $(CTS_SCRIPTS) $(KIT) $(TILE_FLOW))
+
+$(TILE)/eco.odb: $(TILE)/eco.stamp
+	$(OPENROAD) flow/te_tile/eco_find.tcl 2>&1 | tee $(TILE)/logs/eco_find.log
+	$(OPENROAD) flow/te_tile/eco.tcl 2>&1 | tee $(TILE)/logs/eco.log
+
+$(TILE)/final.stamp: $(TILE)/eco.odb FORCE
+	$(call stamp,$(TILE)/eco.odb flow/te_tile/final.tcl $(KIT) flow/scripts/checks.tcl flow/scripts/reports.tcl)
 
 $(TILE)/final/final.odb $(TILE)/final/final.def $(TILE)/final/final.v &: $(TILE)/final.stamp
 	$(OPENROAD) flow/te_tile/final.tcl 2>&1 | tee $(TILE)/logs/final.log
