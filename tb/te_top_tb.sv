@@ -372,6 +372,14 @@ module te_top_tb;
     end
   end
 
+  // scan inputs
+  // With scan_en low no scan flop may capture scan_in, so every run drives
+  // noise on it. On a netlist this backs the functional constraints, which
+  // time the tiles' scan inputs in shift mode only.
+  always @(negedge core_clk) begin
+    scan_in = 20'($urandom);
+  end
+
   // res_out_ receiver readiness, reset with core_rst_n
   always @(negedge core_clk) begin
     if (!core_rst_n) begin

@@ -95,3 +95,12 @@ set_input_delay {*}$cfg -max 357 [get_ports {scan_in[19]}]
 set_input_delay {*}$cfg -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$cfg -max 357 [get_ports {scan_out[19]}]
 set_output_delay {*}$cfg -min 0 [get_ports {scan_out[19]}]
+
+# scan paths through the tiles
+# With scan_en held at 0 every scan flop selects D, so a tile captures
+# nothing from its scan inputs and its scan outputs reach only the scan_out
+# ports. These chains run straight from the pins on the bottom edge to the
+# tiles, up to 400 um, and are timed in shift mode. The testbench drives
+# noise on scan_in in every functional run.
+set_false_path -to [get_pins u_tile_*/scan_in*]
+set_false_path -from [get_pins u_tile_*/scan_out*] -to [get_ports scan_out*]
