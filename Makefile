@@ -7,6 +7,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 # thread counts are fixed per level, so that runs repeat exactly
 TILE_THREADS := 8
 TOP_THREADS := 6
+TOP_ROUTE_THREADS := 12
 OPENROAD = openroad -threads $(THREADS) -no_init -exit
 GUI = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -gui
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -22,13 +23,13 @@ CELL_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_
 CELL_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: all check ci-tile check-tile check-top signoff signoff-tile \
+.PHONY: all check ci-tile check-tile check-top signoff signoff-tile signoff-top \
 	tile-synth tile-floorplan tile-place tile-route tile-congestion tile-abstract \
-	top-synth top-floorplan top-place top-route top-congestion
+	top-synth top-floorplan top-place top-cts top-route top-congestion top-detail top-final top-views
 .PHONY: FORCE
 .DELETE_ON_ERROR:
 
-all: tile-congestion check-tile top-congestion check-top
+all: tile-congestion tile-final tile-views check-tile top-congestion top-final check-top signoff/te_top.bumps.toml
 
 ci-tile: tile-place check-tile
 
@@ -171,12 +172,18 @@ check-tile: $(TILE)/place.odb
 $(TOP)/%: THREADS := $(TOP_THREADS)
 top-%: THREADS := $(TOP_THREADS)
 TOP_FLOW := flow/te_top/settings.tcl flow/te_top/func.sdc
+TOP_VIEWS := $(addprefix $(TOP)/views/,te_top.lef te_top.v te_top.spef \
+	te_top_ss.lib te_top_tt.lib te_top_ff.lib te_top_ss.sdc te_top_tt.sdc te_top_ff.sdc)
 
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/place.odb
 top-route: $(TOP)/route.odb
 top-congestion: $(TOP)/reports/channel_congestion.rpt
+top-cts: $(TOP)/cts.odb
+top-detail: $(TOP)/detail.odb
+top-final: $(TOP)/final/final.gds
+top-views: $(TOP_VIEWS)
 
 $(TOP)/synth.stamp: FORCE
 	$(call stamp,$(sort $(wildcard rtl/*.sv)) flow/te_top/config.mk flow/te_top/canonicalize.tcl flow/te_top/func.sdc)
@@ -191,10 +198,10 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	cp $(TOP)/orfs/results/asap7/te_top/base/1_2_yosys.v $@
 	cp $(TOP)/orfs/reports/asap7/te_top/base/synth_stat.txt $(TOP)/synth_stat.txt
 
-$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TILE)/te_tile.lef $(TILE)/te_tile_slow.lib FORCE
-	$(call stamp,$(TOP)/synth.v $(TILE)/te_tile.lef $(TILE)/te_tile_slow.lib flow/te_top/floorplan.tcl $(FLOORPLAN_SCRIPTS) $(TOP_FLOW))
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TILE)/views/te_tile.lef $(TILE)/te_tile_slow.lib FORCE
+	$(call stamp,$(TOP)/synth.v $(TILE)/views/te_tile.lef $(TILE)/te_tile_slow.lib flow/te_top/floorplan.tcl $(FLOORPLAN_SCRIPTS) $(TOP_FLOW))
 
-$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+$(TOP)/floorplan.odb $(TOP)/bumps.toml &: $(TOP)/floorplan.stamp
 	@mkdir -p $(TOP)/logs
 	$(OPENROAD) flow/te_top/floorplan.tcl 2>&1 | tee $(TOP)/logs/floorplan.log
 
@@ -210,9 +217,16 @@ $(TOP)/place.stamp: $(TOP)/global.odb FORCE
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(OPENROAD) flow/te_top/place.tcl 2>&1 | tee $(TOP)/logs/place.log
 
-$(TOP)/route.stamp: $(TOP)/place.odb FORCE
-	$(call stamp,$(TOP)/place.odb flow/te_top/route.tcl $(ROUTE_SCRIPTS) $(TOP_FLOW))
+$(TOP)/cts.stamp: $(TOP)/place.odb $(TILE_VIEWS) FORCE
+	$(call stamp,$(TOP)/place.odb $(TILE_VIEWS) flow/te_top/cts.tcl $(CTS_SCRIPTS) $(TOP_FLOW))
 
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(OPENROAD) flow/te_top/cts.tcl 2>&1 | tee $(TOP)/logs/cts.log
+
+$(TOP)/route.stamp: $(TOP)/cts.odb FORCE
+	$(call stamp,$(TOP)/cts.odb flow/te_top/route.tcl $(ROUTE_SCRIPTS) $(TOP_FLOW))
+
+$(TOP)/route.odb $(TOP)/detail.odb: THREADS := $(TOP_ROUTE_THREADS)
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(OPENROAD) flow/te_top/route.tcl 2>&1 | tee $(TOP)/logs/route.log
 
@@ -223,17 +237,55 @@ $(TOP)/reports/channel_congestion.rpt: $(TOP)/congestion.stamp
 	$(GUI) flow/te_top/congestion.tcl 2>&1 | tee $(TOP)/logs/congestion.log
 	$(call small_pictures,$(TOP)/reports/te_top)
 
+$(TOP)/detail.stamp: $(TOP)/route.odb FORCE
+	$(call stamp,$(TOP)/route.odb flow/te_top/detail.tcl $(KIT) flow/te_top/settings.tcl)
+
+$(TOP)/detail.odb: $(TOP)/detail.stamp
+	$(OPENROAD) flow/te_top/detail.tcl 2>&1 | tee $(TOP)/logs/detail.log
+
+$(TOP)/final.stamp: $(TOP)/detail.odb FORCE
+	$(call stamp,$(TOP)/detail.odb flow/te_top/final.tcl $(KIT) flow/scripts/checks.tcl flow/scripts/reports.tcl)
+
+$(TOP)/final/final.odb $(TOP)/final/final.def $(TOP)/final/final.v &: $(TOP)/final.stamp
+	$(OPENROAD) flow/te_top/final.tcl 2>&1 | tee $(TOP)/logs/final.log
+
+# The SRAM views have no layout, so their cells stay empty in the GDS.
+$(TOP)/final/final.gds: $(TOP)/final/final.def $(TILE)/final/final.gds $(TILE)/views/te_tile.lef
+	$(call stream,$(TOP)/final,te_top,$(CELL_GDS) $(CURDIR)/$(TILE)/final/final.gds,\
+		$(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+		$(CURDIR)/$(TILE)/views/te_tile.lef,fakeram.*)
+
+# hand-off views, one corner a session
+$(TOP)/views.stamp: $(TOP)/final/final.odb $(TILE_VIEWS) FORCE
+	$(call stamp,$(TOP)/final/final.odb $(TILE_VIEWS) flow/te_top/views.tcl $(KIT) $(TOP_FLOW))
+
+$(TOP_VIEWS) &: $(TOP)/views.stamp
+	for corner in SS TT FF; do \
+	  KIT_CORNER=$$corner $(OPENROAD) flow/te_top/views.tcl 2>&1 | tee $(TOP)/logs/views_$$corner.log; \
+	done
+
 check-top: $(TOP)/place.odb
 	$(PYTHON) scripts/check_floorplan.py te_top $(TOP)/place.def $(TOP)/synth.v
 
 # sign-off
 # Every level from its committed sources to GDS, then the sign-off command
 # and the project's own checks. A level's run is judged before the top's.
-signoff: signoff-tile
+signoff: signoff-tile signoff-top
 
 signoff-tile: tile-final tile-views tile-congestion
 	signoff run signoff/te_tile.toml --out build/signoff/te_tile 2>&1 | tee build/signoff_te_tile.log
 	$(MAKE) scan-shift-tile layout-figures-tile reset-x latency
+
+# The top's sign-off reads the committed bump sites, which must be those of
+# the floorplan that was built.
+signoff-top: signoff-tile top-final
+	cmp $(TOP)/bumps.toml signoff/te_top.bumps.toml
+	signoff run signoff/te_top.toml --out build/signoff/te_top 2>&1 | tee build/signoff_te_top.log
+	$(MAKE) scan-shift-top layout-figures-top flat-timing
+
+# bump sites, generated by the top floorplan
+signoff/te_top.bumps.toml: $(TOP)/bumps.toml
+	cp $< $@
 
 include scripts/checks.mk
 

@@ -1,7 +1,7 @@
 Maesteg-TE integration notes
 ============================
 
-Maesteg-TE is delivered as one hard macro, ``te_top``, of about 509 x 425 um
+Maesteg-TE is delivered as one hard macro, ``te_top``, of 526.608 x 427.680 um
 in the shape of an L. The NoC router of the cluster is placed in the cut
 corner. The load stream enters on the horizontal inner edge of the notch and
 the result stream leaves on its vertical inner edge, both beside the inner
@@ -109,6 +109,13 @@ Liberty models that depend on the SRAMs are estimates derated by 10%.
 
 Power
 -----
+
+The supply enters on an M9 and M8 mesh of 1.6 um straps at a pitch of
+21.6 um, with VDD and VSS alternating every 10.8 um. The bump sites are on
+a 43.2 um grid of staggered rows over every other M9 strap of their net,
+VSS rows 21.6 um above VDD rows, with pads of 16 um. The chip's bumps must
+land on these sites. The sites that lie wholly on the die are listed, as
+the feed points of the drop analysis, in the top's sign-off configuration.
 
 The table gives each figure and the run that gave it, or the run that
 will.

@@ -361,8 +361,8 @@ The cases are:
 Floorplan
 ---------
 
-The sizes below are derived estimates. The outline joins the limits at RTL
-freeze from the tiles' synthesized area.
+The sizes below are derived estimates made before the RTL was written. The
+outlines at RTL freeze are given at the end of this section.
 
 Tile
 ~~~~
@@ -437,6 +437,36 @@ The top is an L whose cut corner holds the NoC router.
 The hub is set by the two legs, not by its contents. Its nine
 ``fakeram_256x64`` macros (16.72 x 42.0 um each in their LEF) take
 6,320 um2 of its 32,830 um2.
+
+Frozen outlines
+~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit cc2f1fb. The outlines below are those of the
+frozen RTL, and later RTL changes need a reason from a report, a review or a
+failing test.
+
+The tile's width follows from its synthesized cell area (28,336 cells,
+3,630.5 um2) at the starting utilization of 52% over the rows of its 84.0 um
+height, rounded up to the 0.432 um column pitch, plus its margins. The top's
+outline follows from the tiles and buffers. A pair is two tiles, two fetch
+strips of 12 um and two coded buffers, 261.684 um wide, the vertical leg
+holds three pairs with 12 um channels, and the hub strip, the hub and the
+spine channel set the height of the notch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Area (um2)
+   * - ``te_tile``
+     - 85.536 x 84.000
+     - 7,185.0
+   * - ``te_top``
+     - L in a bounding box of 526.608 x 427.680, notch corner at
+       (263.844, 130.410)
+     - 147,107.9 (bounding box 225,219.7)
+
 
 Spine channel
 ~~~~~~~~~~~~~

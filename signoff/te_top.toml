@@ -1,5 +1,7 @@
-include = "signoff/te_top.limits.toml"
+include = ["signoff/te_top.limits.toml", "signoff/te_top.bumps.toml"]
 design = "design.json"
+# a top of 230,000 cells: every tool gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/te_top/synth.v"

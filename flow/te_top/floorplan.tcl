@@ -10,7 +10,7 @@ foreach vt {L R SL} {
 }
 read_lef $platform/lef/fakeram7_256x256.lef
 read_lef $platform/lef/fakeram_256x64.lef
-read_lef build/te_tile/te_tile.lef
+read_lef build/te_tile/views/te_tile.lef
 source flow/scripts/kit.tcl
 read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
@@ -129,27 +129,81 @@ tapcell -distance $tap_distance \
 
 # power grid
 # The tiles bring their supply up to M6 pins and the SRAMs to M4 rails. M7
-# straps run over everything and reach the tiles, M5 straps cross the SRAMs.
+# straps run over everything and reach the tiles, M5 straps cross the SRAMs,
+# and the M8 and M9 mesh takes the supply from the bumps.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name top -voltage_domains CORE -pins M7
+define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+  -pitch $mesh_pitch -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+  -pitch $mesh_pitch -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M6 M7}
+# The default via arrays between M6 and M7 and between M8 and M9 stand
+# closer than the rules' cut spacing.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name srams -macro -cells {fakeram7_256x256 fakeram_256x64} -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid srams -layers {M4 M5}
 define_pdn_grid -name tiles -macro -cells te_tile -voltage_domains CORE
-add_pdn_connect -grid tiles -layers {M6 M7}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 pdngen
+
+# bump sites
+# The bumps stand in staggered rows, each over every other M9 strap of its
+# own net, VSS rows half a pitch above VDD rows. The sign-off drop analysis
+# feeds each rail at three points along the strap under each bump's pad,
+# and only pads that lie wholly on the die are used.
+set sources {VDD {} VSS {}}
+set half [expr {$bump_pad / 2.0}]
+foreach net_name {VDD VSS} row_offset [list 0 [expr {$bump_pitch / 2}]] {
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
+  }
+  set columns [lsort -real -unique [lmap strap $straps { lindex $strap 0 }]]
+  set columns [lmap {x skip} $columns { set x }]
+  for {set y [expr {$core_margin + $half + $row_offset}]} {$y + $half <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+    foreach x $columns {
+      if {$x - $half < 0 || $x + $half > $die_width} continue
+      if {$x + $half > $notch_x && $y + $half > $notch_y} continue
+      set covered 0
+      foreach strap $straps {
+        lassign $strap strap_x low high
+        if {$strap_x == $x && $low <= $y - $half && $high >= $y + $half} {
+          set covered 1
+        }
+      }
+      if {!$covered} continue
+      foreach offset [list [expr {-$half / 2}] 0 [expr {$half / 2}]] {
+        dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+      }
+    }
+  }
+}
+set stream [open build/te_top/bumps.toml w]
+puts $stream "# bump sites of te_top, written by flow/te_top/floorplan.tcl"
+puts $stream "\[power\]"
+foreach net_name {VDD VSS} {
+  puts $stream "sources.$net_name = \[\n  [join [dict get $sources $net_name] ",\n  "],\n\]"
+  puts "floorplan: [expr {[llength [dict get $sources $net_name]] / 3}] $net_name bumps"
+}
+close $stream
 
 # pins
 # Clock, reset and scan pins are on the bottom edge below the hub, the

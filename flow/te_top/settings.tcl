@@ -5,6 +5,12 @@ set pair_channel 12.0
 set spine_channel 45.0
 set hub_strip 20.0
 set macro_halo 2.0
+
+# power
+set mesh_width 1.6
+set mesh_pitch 21.6
+set bump_pitch 43.2
+set bump_pad 16.0
 set tap_distance 25
 set pin_layers_vertical {M5 M7}
 set pin_layers_horizontal {M4 M6}
