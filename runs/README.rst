@@ -109,6 +109,16 @@ standard-cell area.
      - 0 router markers, 0 judged DRC
      - 4,205 (30,582 cells)
      - `tile-final-1.rst <tile-final-1.rst>`_
+   * - ``tile-final-4``
+     - 33283f4
+     - GDS after the slew ECO, complete sign-off run, SIGNOFF PASS
+     - +32.9
+     - 0
+     - +3.9
+     - 0 on M2 to M6, none over the gather
+     - 0 router markers, 0 judged DRC
+     - 4,205 (30,582 cells)
+     - `tile-final-1.rst <tile-final-1.rst>`_
    * - ``top-floorplan-1``
      - 1a1f53b before its commit
      - floorplan, stopped by ``check_macros``

@@ -168,3 +168,53 @@ two nets, but after the incremental global route the detailed router began
 track assignment over all 30,000 nets (143,995 vertical wires), which would
 have cost a full detailed route, so it was stopped. The pin stays listed in
 ``signoff/pending`` until the next full route of the tile.
+
+ECO on the routed database (tile-final-4)
+-----------------------------------------
+
+The last pin was closed without routing. A new stage between detailed
+routing and fill (``flow/te_tile/eco_find.tcl`` and ``eco.tcl``) extracts
+the routed database, finds every pin within 5% of the 320 ps limit at SS,
+and gives each such pin's driver its SLVT twin, which has the same footprint
+and pins, so no wire moves::
+
+    eco: c0_zero[70]$_DFF_P_/D slew 306.77 ps
+    eco: c0_zero[73]$_DFF_P_/D slew 314.07 ps
+    eco: c0_zero[75]$_DFF_P_/D slew 320.09 ps
+    eco: c0_zero[76]$_DFF_P_/D slew 304.52 ps
+    eco: input1709 HB4xp67_ASAP7_75t_L -> HB4xp67_ASAP7_75t_SL
+    eco: 4 drivers swapped
+
+The first version swapped the cells in the same session as the extraction.
+Extraction drops the router's patches from the database, and the sign-off
+run of that GDS (``tile-final-3``) failed LVS on 10 missing M2 patches::
+
+    fail gds/wires: 10 wires, vias or pins of the database are missing from the GDS: on M2 at 70.674 4.203 um, ...
+
+The drivers are now found in one session and swapped in a fresh one. With
+the pending row removed, ``signoff run signoff/te_tile.toml`` (run
+``tile-final-4``, 33283f4) passed every check::
+
+    SIGNOFF PASS te_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-final-2
+     - tile-final-4
+   * - Setup WNS at SS (ps)
+     - +32.9
+     - +32.9
+   * - Hold at FF (ps)
+     - +3.9
+     - +3.9
+   * - Pins over the slew limit at SS
+     - 1 (0.32009 ns)
+     - 0
+   * - Power (workload, TT)
+     - 7.22 mW
+     - 7.22 mW
+   * - SLVT cells
+     - 22.3%
+     - 22.3% (4 more of 30,582)

@@ -103,4 +103,4 @@ set_output_delay {*}$cfg -min 0 [get_ports {scan_out[19]}]
 # tiles, up to 400 um, and are timed in shift mode. The testbench drives
 # noise on scan_in in every functional run.
 set_false_path -to [get_pins u_tile_*/scan_in*]
-set_false_path -from [get_pins u_tile_*/scan_out*] -to [get_ports scan_out*]
+set_false_path -through [get_pins u_tile_*/scan_out*] -to [get_ports scan_out*]
