@@ -13,7 +13,7 @@ te_tile,excepted_endpoints,0
 te_tile,exceptions,2
 te_tile,hold_slack_ns,0.003945
 te_tile,period_ns,0.8928
-te_tile,power_mw,7.21841
+te_tile,power_mw,7.21946
 te_tile,setup_slack_ns,0.032859
 te_tile,synth_cells,28336
 te_tile,timed_endpoints,15634
