@@ -78,8 +78,8 @@ here.
      - A 20 um hub strip between the hub and the lowest pair reaches that
        edge and holds the ``res_out_`` pins and output registers
      - Floorplan check of pin sides. Top trial global route without
-       overflow on the ``res_out_`` nets (run ``top-route-1``: none in the
-       hub strip or on the result stream)
+       overflow on the ``res_out_`` nets (runs ``top-route-1`` and
+       ``top-final-1``: none in the hub strip or on the result stream)
    * - R7
      - At least 1,170 wires (spine 578, coded-buffer writes 268, NoC data
        260, results 64) crossed the mouth of a 24 um spine channel against
@@ -88,7 +88,7 @@ here.
      - Coded-buffer writes ride the spine's data field, each pair receives
        only its own two start addresses, and the channel is 45 um wide
      - Top trial global route, whose congestion map must show no overflow at
-       the mouth (run ``top-route-1``: none at the mouth)
+       the mouth (runs ``top-route-1`` and ``top-final-1``: none at the mouth)
    * - R8
      - With 40 words per chunk in tile 0 and 20 in tile 1, tile 1 waits about
        half of the time, because chunks are paced by the slowest tile

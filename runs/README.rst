@@ -179,6 +179,16 @@ standard-cell area.
      - not run
      - n/a
      - `top-cts-0.rst <top-cts-0.rst>`_
+   * - ``top-final-1``
+     - acccb66 to 31d5245
+     - clock trees and global route; detailed route not finished
+     - +19.4 after the tree, -76.2 at global route
+     - 0 after the tree, -5,934 at global route
+     - +3.4 after the tree, -184.2 at global route
+     - 3,002 (none at the mouth, in the hub strip or on the result nets)
+     - not run
+     - 52,372 placed cells, 94,761 with the macros
+     - `top-final-1.rst <top-final-1.rst>`_
    * - ``function-1``
      - 7b702c7
      - bench, coverage, mutants

@@ -79,3 +79,85 @@ between gated and free branches of ``core_clk``, whose latencies the tree
 builder balances only coarsely (478 ps of skew over all sinks at SS, the
 SRAMs included). How the 9,833 buffers divide between scan and functional
 paths was not counted.
+
+Global route
+------------
+
+The first global route of the new stage ran 30 rounds in 100 minutes, each
+round slower than the one before, then dropped the clock tree's double
+spacing rule from one trunk net and started its 30 rounds again::
+
+    [INFO GRT-0102] Start extra iteration 30/30
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_spine\/g_pair\[0\].g_side\[0\].u_pair\/data_clock
+    [INFO GRT-0102] Start extra iteration 1/30
+
+A run of 10 rounds did the same after its ninth. It was stopped, as was the
+first. The route stage now takes the rule off all 60 nets that carry it
+and runs 10 rounds. Repair on global-route parasitics (680 buffers, 324
+resized cells for 611 slew misses) was tried in a copy of the stage, and
+its incremental route after detailed placement had not ended after 15
+minutes, so the stage no longer repairs and the route goes to the detailed
+router as it is. The committed route was made by a copy of the stage that
+differs only in its output paths (18.5 minutes)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1651920        327218           19.81%             2 /  1 / 80
+    M3             2119353        504707           23.81%             0 /  3 / 715
+    M4             1627018        377398           23.20%             4 /  1 / 270
+    M5             2118403        491562           23.20%             1 /  2 / 502
+    M6             1661243        430240           25.90%             6 /  1 / 1110
+    M7             1683283        274824           16.33%             0 /  2 / 325
+    Total         10861220       2405949           22.15%            13 / 10 / 3002
+    [INFO GRT-0018] Total wirelength: 1510788 um
+
+On global-route parasitics setup is -76.2 ps (TNS -5,934 ps) and hold
+-184.2 ps, with 600 or so slew misses, most within 1 ps of the limit. These
+are estimates, and the detailed route and extraction decide. ``make
+top-congestion`` found no full gcell edge and no marker at the spine
+channel's mouth or in the hub strip, and no marker names a ``res_out_`` or
+drain net::
+
+    spine_mouth box 243.8 85.4 283.8 130.4 um
+    M2         76.1    100.0     13.1%         0
+    M4         75.8    100.0      7.7%         0
+    M6         64.0    100.0      5.6%         0
+    overflow markers inside the box: 0
+    hub_strip box 223.8 130.4 263.8 150.4 um
+    overflow markers inside the box: 0
+
+The 4,090 markers lie over the vertical leg's coded buffers and fetch
+strips, on the spine, leg and coded-word nets (``spine_data`` 9,582
+mentions, the fetch units 5,691, the pair stages 4,577).
+
+.. image:: te_top_route_2_congestion.png
+   :width: 400
+
+Detailed route
+--------------
+
+``make top-final`` then started the detailed route (12 threads) from this
+global route. Its first round ended with 27,684 violations after 25
+minutes, and the second had 18,367 at its halfway point 20 minutes later::
+
+    [INFO DRT-0199]   Number of violations = 27684.
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 50% with 18367 violations.
+
+The route had not finished when this record was written, so fill, GDS, the
+top's sign-off run, the flat timing and the top's scan shift on the final
+database were not run. The next pass should start the detailed route with
+far fewer full gcell edges. The markers and the congestion map put them
+over the vertical leg's buffer columns and fetch strips, where the spine,
+leg and coded-word nets run. Freeing M6 over the coded buffers, where the
+top's M6 straps take about 13% of the layer, and taking back the 680 repair
+buffers on global-route parasitics by a faster repair are the first
+candidates.
+
+Still open
+----------
+
+* Detailed route, fill, GDS and the top's sign-off run.
+* Flat timing and ``scan-shift-top`` on the final database.
+* The top's hand-off views (``make top-views``).
+* 9,833 hold buffers after the clock tree. Their split between scan and
+  functional paths was not counted.
