@@ -137,11 +137,11 @@ Detailed route
 
 ``make top-final`` then started the detailed route (12 threads) from this
 global route. Its first round ended with 27,684 violations after 25
-minutes, and the second had 18,367 at its halfway point 20 minutes later::
+minutes, and the second ended with 10,150 about 40 minutes later::
 
     [INFO DRT-0199]   Number of violations = 27684.
     [INFO DRT-0195] Start 1st optimization iteration.
-        Completing 50% with 18367 violations.
+    [INFO DRT-0199]   Number of violations = 10150.
 
 The route had not finished when this record was written, so fill, GDS, the
 top's sign-off run, the flat timing and the top's scan shift on the final
