@@ -25,7 +25,7 @@ CELL_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 
 .PHONY: all check ci-tile check-tile check-top signoff signoff-tile signoff-top pictures \
 	tile-synth tile-floorplan tile-place tile-route tile-congestion tile-abstract \
-	top-synth top-floorplan top-place top-cts top-route top-congestion top-detail top-final top-views
+	top-synth top-floorplan top-place top-cts top-route top-congestion top-detail top-eco top-final top-views
 .PHONY: FORCE
 .DELETE_ON_ERROR:
 
@@ -182,6 +182,7 @@ top-route: $(TOP)/route.odb
 top-congestion: $(TOP)/reports/channel_congestion.rpt
 top-cts: $(TOP)/cts.odb
 top-detail: $(TOP)/detail.odb
+top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final/final.gds
 top-views: $(TOP_VIEWS)
 
@@ -243,8 +244,17 @@ $(TOP)/detail.stamp: $(TOP)/route.odb FORCE
 $(TOP)/detail.odb: $(TOP)/detail.stamp
 	$(OPENROAD) flow/te_top/detail.tcl 2>&1 | tee $(TOP)/logs/detail.log
 
-$(TOP)/final.stamp: $(TOP)/detail.odb FORCE
-	$(call stamp,$(TOP)/detail.odb flow/te_top/final.tcl $(KIT) flow/scripts/checks.tcl flow/scripts/reports.tcl)
+# timing and slew repair on the extracted route, then an incremental route
+$(TOP)/eco.stamp: $(TOP)/detail.odb $(TILE_VIEWS) FORCE
+	$(call stamp,$(TOP)/detail.odb $(TILE_VIEWS) flow/te_top/eco_extract.tcl flow/te_top/eco.tcl $(ROUTE_SCRIPTS) $(KIT) $(TOP_FLOW))
+
+$(TOP)/eco.odb: THREADS := $(TOP_ROUTE_THREADS)
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+	$(OPENROAD) flow/te_top/eco_extract.tcl 2>&1 | tee $(TOP)/logs/eco_extract.log
+	$(OPENROAD) flow/te_top/eco.tcl 2>&1 | tee $(TOP)/logs/eco.log
+
+$(TOP)/final.stamp: $(TOP)/eco.odb FORCE
+	$(call stamp,$(TOP)/eco.odb flow/te_top/final.tcl $(KIT) flow/scripts/checks.tcl flow/scripts/reports.tcl)
 
 $(TOP)/final/final.odb $(TOP)/final/final.def $(TOP)/final/final.v &: $(TOP)/final.stamp
 	$(OPENROAD) flow/te_top/final.tcl 2>&1 | tee $(TOP)/logs/final.log

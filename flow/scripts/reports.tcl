@@ -154,3 +154,60 @@ proc save_pictures {stem units width} {
   save_image -area $area -width $width $stem.congestion.png
   gui::set_display_controls "Heat Maps/Routing Congestion" visible false
 }
+
+# Nets of the clock network, from the named clock ports through buffers,
+# inverters and clock gates to the first sequential sinks, marked as clock
+# nets so that the global router keeps them to the clock layers. Returns the
+# nets.
+proc mark_clock_nets {ports} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      error "mark_clock_nets: no port $port"
+    }
+    lappend queue [$bterm getNet]
+  }
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] $net
+    $net setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {[regexp {^(BUF|INV|HB|ICG)} $name]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $seen]
+}
+
+# Spread of the clock arrivals at the scan flops of one clock, as
+# percentiles. The latest arrival over the loaded corners is taken, which is
+# the slow corner's.
+proc report_clock_spread {clock} {
+  set values {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match SDFH* [get_property $cell ref_name]]} continue
+    lappend values [get_property $pin arrival_max_rise]
+  }
+  set values [lsort -real $values]
+  set n [llength $values]
+  if {$n == 0} {
+    error "report_clock_spread: no registers on $clock"
+  }
+  puts [format "clock %s: %d registers, latest arrival min %.1f p10 %.1f median %.1f p90 %.1f p99 %.1f max %.1f" \
+    $clock $n [lindex $values 0] [lindex $values [expr {$n / 10}]] [lindex $values [expr {$n / 2}]] \
+    [lindex $values [expr {$n * 9 / 10}]] [lindex $values [expr {$n * 99 / 100}]] [lindex $values end]]
+}

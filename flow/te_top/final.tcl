@@ -1,4 +1,4 @@
-read_db build/te_top/detail.odb
+read_db build/te_top/eco.odb
 source flow/scripts/kit.tcl
 source flow/scripts/checks.tcl
 source flow/scripts/reports.tcl

@@ -30,7 +30,18 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "route: non-default rule taken off $ndr_nets nets"
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# Clock nets keep to the low-resistance layers. Routed freely (run
+# top-final-1), trunks that cross the pairs took M2 and M3 detours: at SS on
+# global-route parasitics the registers' clock arrivals spread from 705 to
+# 1,122 ps, against 661 to 819 ps on the M5 estimate that the tree was built
+# and repaired on, and 1,796 endpoints failed hold at FF. Every net from a
+# clock port through buffers, inverters and clock gates to its sinks is
+# marked as a clock net, since the buffers added by script after the tree
+# (SRAM branches, cfg_clk delay) are not marked by the tree builder.
+set clock_nets [mark_clock_nets {core_clk cfg_clk}]
+puts "route: [llength $clock_nets] clock nets, routed on $clock_min_layer to $max_routing_layer"
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 foreach {layers adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layers $adjustment
 }
@@ -47,6 +58,8 @@ write_db build/te_top/route.odb
 # timing on global-route parasitics
 estimate_parasitics -global_routing
 report_path_list build/te_top/reports/route_path_list.rpt 50
+report_clock_spread core_clk
+report_clock_spread cfg_clk
 report_vt_share build/te_top/reports/route_vt.rpt
 report_design_area
 report_wns -digits 1

@@ -24,6 +24,8 @@ set scan_chains 4
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
+# lowest layer of the clock nets, whose resistance is about half of M2's
+set clock_min_layer M4
 # M5 to M7 are the only layers over the tiles and coded buffers, where wires
 # run straight with few vias, so they are derated less than the pin layers.
 set layer_adjustment {M2-M4 0.25 M5-M7 0.15}
