@@ -189,6 +189,17 @@ standard-cell area.
      - not run
      - 52,372 placed cells, 94,761 with the macros
      - `top-final-1.rst <top-final-1.rst>`_
+   * - ``top-final-2``
+     - d195457
+     - global route with clock nets on M4 to M7; detailed route not finished
+       (2,059 violations after 12 rounds); ECO steps tried on the global route
+     - -29.2 at global route
+     - -1,418 at global route
+     - -128.4 at global route
+     - 3,100
+     - 2,059 router violations, round 11
+     - 52,372 placed cells, 94,761 with the macros
+     - `top-final-2.rst <top-final-2.rst>`_
    * - ``function-1``
      - 7b702c7
      - bench, coverage, mutants

@@ -31,37 +31,110 @@ report_clock_spread core_clk
 report_clock_spread cfg_clk
 
 # repair
-# Cells that repair leaves alone are locked while the new and resized ones
-# are legalised, so that only those move, and only their nets are rerouted.
+# Every cell's master and place are noted, so that the nets of new, resized
+# and moved cells alone are rerouted.
 set block [ord::get_db_block]
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# long clock nets
+# A clock net whose sinks see more than 300 ps of slew at SS, near the
+# library's 320 ps limit, is split: the
+# half of its sinks farthest from the driver gets a buffer of the driver's
+# type at their centre. On global-route parasitics (run top-final-2) one
+# net of the register tree drove 14 leaf buffers in a fetch strip over up to
+# 139 um, with 480 ps of slew at their inputs, and its 150 registers were
+# clocked up to 200 ps after the median.
+set clock_slew_limit 300.0
+set db [ord::get_db]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 4} continue
+  set driver_master [[$driver getInst] getMaster]
+  if {![string match BUF* [$driver_master getName]]} continue
+  set worst 0.0
+  foreach iterm $sinks {
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst <= $clock_slew_limit} continue
+  lassign [$driver getAvgXY] ok x0 y0
+  set ranked {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] ok x y
+    lappend ranked [list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm $x $y]
+  }
+  set far [lrange [lsort -integer -decreasing -index 0 $ranked] 0 [expr {[llength $ranked] / 2 - 1}]]
+  set sx 0
+  set sy 0
+  foreach item $far {
+    incr sx [lindex $item 2]
+    incr sy [lindex $item 3]
+  }
+  set name [[$driver getInst] getName]_split
+  set buffer [odb::dbInst_create $block $driver_master $name]
+  set new_net [odb::dbNet_create $block [$net getName]_split]
+  $new_net setSigType CLOCK
+  foreach item $far {
+    set iterm [lindex $item 1]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  $buffer setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  puts [format "eco: clock net %s split, %d of %d sinks behind %s, worst sink slew %.1f ps" \
+    [$net getName] [llength $far] [llength $sinks] $name $worst]
+  incr split
+}
+puts "eco: $split clock nets split"
 repair_design -slew_margin 2 -cap_margin 2
 repair_timing -setup -setup_margin 4 -repair_tns 100
+# The kit's delay cells (HB1 to HB4, barred by the platform's *xp* rule) are
+# freed for hold alone: with buffers only, 3,256 of them did not fit beside
+# the pair stages (trial on global-route parasitics, run top-final-2).
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 4 -allow_setup_violations -repair_tns 100
+set_dont_use $dont_use
 eco_summary repaired
 
+# Cells are not locked while the new ones are legalised: with every other
+# cell locked, 174 of 3,256 hold buffers found no site in the fetch strips
+# (DPL-0036, in a trial on global-route parasitics). Cells that the
+# legaliser moves are counted as changed instead.
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+detailed_placement -max_displacement {1000 200}
 set changed {}
-set locked {}
+set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
+  } elseif {[dict get $places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    lappend changed $inst
+    incr moved
   }
 }
-puts "eco: [llength $changed] new or resized cells"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+puts "eco: [llength $changed] new, resized or moved cells, $moved of them moved by legalisation"
 
 # wires of every net with a pin on a changed cell are taken up
 set nets [dict create]

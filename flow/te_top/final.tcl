@@ -1,4 +1,5 @@
-read_db build/te_top/eco.odb
+# the ECO stage's database, or the detailed route's when the ECO is skipped
+read_db $::env(FINAL_INPUT)
 source flow/scripts/kit.tcl
 source flow/scripts/checks.tcl
 source flow/scripts/reports.tcl
