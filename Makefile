@@ -253,11 +253,16 @@ $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(OPENROAD) flow/te_top/eco_extract.tcl 2>&1 | tee $(TOP)/logs/eco_extract.log
 	$(OPENROAD) flow/te_top/eco.tcl 2>&1 | tee $(TOP)/logs/eco.log
 
-$(TOP)/final.stamp: $(TOP)/eco.odb FORCE
-	$(call stamp,$(TOP)/eco.odb flow/te_top/final.tcl $(KIT) flow/scripts/checks.tcl flow/scripts/reports.tcl)
+# TOP_ECO=0 fills and streams the detailed route as it is, without the ECO
+# stage, for a first look at sign-off while the ECO runs.
+TOP_ECO ?= 1
+TOP_FINAL_INPUT := $(if $(filter 1,$(TOP_ECO)),$(TOP)/eco.odb,$(TOP)/detail.odb)
+
+$(TOP)/final.stamp: $(TOP_FINAL_INPUT) FORCE
+	$(call stamp,$(TOP_FINAL_INPUT) flow/te_top/final.tcl $(KIT) flow/scripts/checks.tcl flow/scripts/reports.tcl)
 
 $(TOP)/final/final.odb $(TOP)/final/final.def $(TOP)/final/final.v &: $(TOP)/final.stamp
-	$(OPENROAD) flow/te_top/final.tcl 2>&1 | tee $(TOP)/logs/final.log
+	FINAL_INPUT=$(TOP_FINAL_INPUT) $(OPENROAD) flow/te_top/final.tcl 2>&1 | tee $(TOP)/logs/final.log
 
 # The SRAM views have no layout, so their cells stay empty in the GDS.
 $(TOP)/final/final.gds: $(TOP)/final/final.def $(TILE)/final/final.gds $(TILE)/views/te_tile.lef
