@@ -253,9 +253,11 @@ $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(OPENROAD) flow/te_top/eco_extract.tcl 2>&1 | tee $(TOP)/logs/eco_extract.log
 	$(OPENROAD) flow/te_top/eco.tcl 2>&1 | tee $(TOP)/logs/eco.log
 
-# TOP_ECO=0 fills and streams the detailed route as it is, without the ECO
-# stage, for a first look at sign-off while the ECO runs.
-TOP_ECO ?= 1
+# TOP_ECO=1 puts the ECO stage between the detailed route and fill. It has
+# not been run on a routed database yet: tried on the global route, its hold
+# repair needed 1,750 cells and moved 10,006 in legalisation (top-final-2),
+# so by default the detailed route is filled and streamed as it is.
+TOP_ECO ?= 0
 TOP_FINAL_INPUT := $(if $(filter 1,$(TOP_ECO)),$(TOP)/eco.odb,$(TOP)/detail.odb)
 
 $(TOP)/final.stamp: $(TOP_FINAL_INPUT) FORCE

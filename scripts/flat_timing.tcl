@@ -18,6 +18,68 @@ proc setting {name {default ""}} {
   return $default
 }
 
+# Returns a SPEF that names its hierarchy with /, copying the file into
+# folder with its name map rewritten if it names another divider.
+proc slash_divided_spef {path folder} {
+  set in [open $path]
+  set header [read $in 4096]
+  if {![regexp -line {^\*DIVIDER\s+(\S)} $header -> divider]} {
+    close $in
+    verdict FAIL "no DIVIDER in the header of $path"
+  }
+  if {$divider eq "/"} {
+    close $in
+    return $path
+  }
+  seek $in 0
+  set copy [file join $folder spef_${::corner}_[incr ::spef_copies].spef]
+  set out [open $copy w]
+  set in_map 0
+  set mapped 0
+  while {[gets $in line] >= 0} {
+    if {[string match {\*DIVIDER*} $line]} {
+      set line "*DIVIDER /"
+    } elseif {[string match {\*NAME_MAP*} $line]} {
+      set in_map 1
+    } elseif {$in_map && [regexp {^(\*\d+\s+)(.*)$} $line -> key name]} {
+      regsub -all {(^|[^\\])/} $name {\1\\/} name
+      regsub -all {(^|[^\\])/} $name {\1\\/} name
+      set line "$key$name"
+      incr mapped
+    } elseif {$in_map && [string match {\**} $line]} {
+      # the name map is over: the rest is copied as it is
+      puts $out $line
+      fcopy $in $out
+      break
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {$mapped == 0} {
+    verdict FAIL "no name map in $path"
+  }
+  return $copy
+}
+
+# Number of load pins on the net of a driver pin or input port, by name.
+proc driver_loads {name} {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] == 1} {
+    set net [get_nets -quiet -of_objects $pins]
+  } else {
+    set net [get_nets -quiet $name]
+  }
+  if {[llength $net] != 1 || [catch {get_full_name $net}]} {
+    return 0
+  }
+  set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  # an output port on the net counts as a load too
+  incr loads [llength [get_ports -quiet -filter "direction == output" [get_full_name $net]]]
+  return $loads
+}
+
+set spef_copies 0
 set corner [setting FLAT_CORNER NONE]
 if {$corner ni {SS FF}} {
   set corner_name $corner
@@ -76,34 +138,42 @@ if {[catch {
   }
 
   # parasitics
-  # A flat layout keeps slashes inside its names, so its SPEF may name
-  # another divider. Each file is read with its own and / is restored after.
+  # A flat layout keeps slashes inside its names (escaped in the netlist, as
+  # in \u_ingress/_5646_), and OpenROAD's SPEF then names another divider
+  # and writes those slashes plainly. OpenSTA matches such names only with
+  # the divider / and each slash escaped, so a file with another divider is
+  # copied with its name map rewritten so.
   if {!$trial} {
     set parasitics [list $top_spef ""]
     foreach tile $tiles {
       lappend parasitics $tile_spef [get_full_name $tile]
     }
+    set copies [dict create]
     foreach {path instance} $parasitics {
-      set handle [open $path]
-      set header [read $handle 4096]
-      close $handle
-      if {![regexp -line {^\*DIVIDER\s+(\S)} $header -> divider]} {
-        verdict FAIL "no DIVIDER in the header of $path"
+      if {![dict exists $copies $path]} {
+        dict set copies $path [slash_divided_spef $path $out]
       }
-      sta::set_path_divider $divider
+      set readable [dict get $copies $path]
       if {$instance eq ""} {
-        read_spef $path
+        read_spef $readable
       } else {
-        read_spef -path $instance $path
+        read_spef -path $instance $readable
       }
-      sta::set_path_divider /
     }
-    report_parasitic_annotation > $out/annotation_$corner.rpt
+    report_parasitic_annotation -report_unannotated > $out/annotation_$corner.rpt
   }
 
   # constraints, with the clock tree in place unless this is a trial
   set ::clock_tree_built [expr {!$trial}]
   read_sdc $sdc
+  # The SDC ends its functional scan false path at the tiles' scan inputs,
+  # which are pins of a leaf cell at the top but hierarchical pins here, and
+  # so no endpoint. The same exception is set through them.
+  set tile_scan_inputs [get_pins -quiet u_tile_*/scan_in*]
+  if {[llength $tile_scan_inputs] != 16} {
+    verdict FAIL "[llength $tile_scan_inputs] tile scan inputs found, expected 16"
+  }
+  set_false_path -through $tile_scan_inputs
 
   # checks
   report_checks -path_delay max -group_path_count 20 -digits 1 -fields {slew capacitance fanout} \
@@ -128,8 +198,25 @@ if {[catch {
         || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
       verdict FAIL "annotation report unparsed, see $out/annotation_$corner.rpt"
     }
-    if {$unannotated > 0 || $partial > 0} {
-      verdict FAIL "$unannotated drivers without parasitics and $partial with some, see $out/annotation_$corner.rpt"
+    # The extractor writes no net for an output that drives nothing (the
+    # clock tree's dummy loads, unused SRAM outputs, unread inputs), so only
+    # unannotated drivers with a load count.
+    set listed 0
+    set loaded {}
+    foreach line [split $annotation \n] {
+      if {[regexp {^ (\S+)$} $line -> name]} {
+        incr listed
+        if {[driver_loads $name] > 0} {
+          lappend loaded $name
+        }
+      }
+    }
+    if {$listed != $unannotated} {
+      verdict FAIL "annotation report lists $listed of $unannotated unannotated drivers"
+    }
+    puts "FIGURE flat_unannotated_$corner $unannotated drivers, [llength $loaded] of them with loads"
+    if {[llength $loaded] > 0 || $partial > 0} {
+      verdict FAIL "[llength $loaded] loaded drivers without parasitics (first: [lrange $loaded 0 4]) and $partial with some, see $out/annotation_$corner.rpt"
     }
   }
 } message]} {
