@@ -148,7 +148,10 @@ here.
      - The top takes each tile's power from the tile's own routed run on the
        throughput workload, applied at that tile's supply pins
      - IR-drop check of the top's sign-off run, which requires a passing run
-       of the tile
+       of the tile. Seen in run ``top-final-3``: the power check notes that
+       each ``te_tile`` counts with the 7.219 mW of its own run, and the
+       drop with that current is 2.22% on VDD, over the 2% limit (open in
+       ``signoff/pending``)
    * - D
      - The two clocks enter through separate ports. Chip-level skew between
        them was not specified or timed, so a path between the clocks that

@@ -200,6 +200,16 @@ standard-cell area.
      - 2,059 router violations, round 11
      - 52,372 placed cells, 94,761 with the macros
      - `top-final-2.rst <top-final-2.rst>`_
+   * - ``top-final-3``
+     - fd71267
+     - detailed route (nine rounds), fill, GDS, views, sign-off run
+     - -105.8 extracted
+     - -246 extracted (29 endpoints)
+     - -113.4 at SS, -97.8 at FF, extracted
+     - 3,100 (global route of ``top-final-2``)
+     - 2,441 router violations; 450 DRC markers on 456 of 2,279 windows
+     - 52,372 placed cells, 94,761 with the macros
+     - `top-final-3.rst <top-final-3.rst>`_
    * - ``function-1``
      - 7b702c7
      - bench, coverage, mutants

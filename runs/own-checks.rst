@@ -91,6 +91,14 @@ value in the same time step.
      - 3269
      - 48 min
      - PASS
+   * - ``build/te_top/final/final.odb`` with ``build/te_tile/final/final.odb``
+       (``make scan-shift-top``, run ``top-final-3``)
+     - 20 (16 through the tiles of 1940 or 1941, three of 3717 to 3718 on
+       ``core_clk``, one of 328 on ``cfg_clk``), 42,529 in all
+     - even, odd
+     - 3974
+     - 75 min
+     - PASS
 
 The top adds no flop or inverter to the tile chains, so chains 0 to 15 are
 exactly the tiles' own.
@@ -279,6 +287,12 @@ clock-tree and global-route databases, with a gather report written under
      - 12.00 um (4 channels)
      -
      - PASS
+   * - ``build/te_top/final/final.odb`` (run ``top-final-3``)
+     - 12.2% (6405 of 52372)
+     -
+     - 12.00 um (4 channels)
+     -
+     - PASS
 
 Pin sides, pin layers and pin overlap passed in every run. The channels
 between the stacked pairs sit exactly at the 12 um limit.
@@ -290,9 +304,9 @@ Flat timing
 the kit's Liberty for the corner, the SRAM views, the top's final netlist
 and the tile's final netlist, links ``te_top`` with 8 ``te_tile`` instances,
 reads the top's SPEF and the tile's SPEF once for each instance
-(``read_spef -path``), each with its own path divider, and then the top's
-functional SDC with propagated clocks. It fails on any missing file, on a
-link other than 8 tiles and on any driver without parasitics. Setup is
+(``read_spef -path``), and then the top's functional SDC with propagated
+clocks. It fails on any missing file, on a link other than 8 tiles and on
+any driver with loads but without parasitics. Setup is
 judged at SS and hold at SS and FF. The reports go to
 ``build/checks/flat_timing``.
 
@@ -309,6 +323,45 @@ figures mean nothing before the clock tree and hold repair:
    FIGURE flat_setup_wns_FF 353.5 ps (tns 0.0 ps)
    FIGURE flat_hold_wns_FF -16.6 ps (tns -18585.8 ps)
    CHECK flat_timing FF FAIL: trial without parasitics, setup 353.5 ps, hold -16.6 ps
+
+The first run on the final layouts (run ``top-final-3``) found 233,126
+drivers without parasitics and 45,916 with some, and 2.9 million names of
+the SPEF not found. Three faults of the script, now mended:
+
+* OpenROAD's SPEF of a flat layout names ``|`` as its divider and writes
+  the slashes inside names plainly (``u_ingress/_5646_``). OpenSTA finds
+  such a name only with the divider ``/`` and the slash escaped
+  (``u_ingress\/_5646_``), as a small case of two inverters showed. The
+  script now copies a SPEF whose divider is not ``/`` into its output
+  folder with the name map rewritten so, and reads the copy.
+* The extractor writes no net for an output that drives nothing: the clock
+  trees' dummy loads (4,083), 176 unused SRAM outputs, the four unread
+  address bits and 36 other open outputs, 4,299 drivers in all. Only an
+  unannotated driver with a load pin or an output port on its net now
+  fails the check, and the count of both is printed.
+* The SDC ends its functional scan false path at the tiles' scan inputs,
+  pins of a leaf cell at the top but hierarchical pins in the flat netlist,
+  so OpenSTA dropped it (warning 1551) and timed a scan path into a tile
+  (-874.3 ps). The script sets the same exception through those 16 pins,
+  and fails unless it finds exactly 16.
+
+Then, with the sign-off run's extracted netlists and SPEF of both levels:
+
+.. code-block:: text
+
+   FIGURE flat_setup_wns_SS -105.8 ps (tns -1486.4 ps)
+   FIGURE flat_hold_wns_SS -113.4 ps (tns -24449.1 ps)
+   FIGURE flat_unannotated_SS 4299 drivers, 0 of them with loads
+   CHECK flat_timing SS FAIL: setup -105.8 ps, hold -113.4 ps
+   FIGURE flat_setup_wns_FF 172.8 ps (tns 0.0 ps)
+   FIGURE flat_hold_wns_FF -94.6 ps (tns -14740.0 ps)
+   FIGURE flat_unannotated_FF 4299 drivers, 0 of them with loads
+   CHECK flat_timing FF FAIL: setup 172.8 ps, hold -94.6 ps
+
+Setup and hold at SS equal the sign-off run's figures with the tile's
+timing view; hold at FF reads 3.2 ps better flat (-94.6 against -97.8 ps).
+The check fails on the top's own timing misses, listed under ``te_top:slack``
+in ``signoff/pending``, and each run took about 6 minutes.
 
 Runs on bad inputs
 ------------------
@@ -369,23 +422,24 @@ failed.
        synthesized netlists
      - ``CHECK flat_timing SS FAIL: 260649 drivers without parasitics and 1
        with some``
+   * - flat timing
+     - the top's final SPEF given as the tile's (``FLAT_TILE_SPEF``), at FF,
+       with the script as mended in run ``top-final-3``
+     - ``FIGURE flat_unannotated_FF 243603 drivers, 239304 of them with
+       loads``, then ``CHECK flat_timing FF FAIL: 239304 loaded drivers
+       without parasitics (first: u_tile_0/_0885_/Y ...) and 8360 with
+       some``
 
 The RTL patches are applied to a copy of ``rtl/`` under ``build/checks``
 (``make ... latency RTL_PATCH=tests/cases/bad_latency_word.patch``).
 
-Not run yet
------------
+Runs on the final layouts
+-------------------------
 
-The tile's final database passed the scan shift and the layout figures.
-The top has no final database yet, and neither level has a sign-off run, so
-the top's scan shift and layout figures ran only on its placed database and
-flat timing only as the trial. Once the top's final database and the sign-off
-runs of both levels exist, ``make own-checks`` runs every target with its
-defaults:
-
-* ``scan-shift-top`` and ``layout-figures-top`` on ``build/te_top/final/final.odb``,
-* ``flat-timing`` on ``build/signoff/te_top`` and ``build/signoff/te_tile``
-  (``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef``).
+Every target has run with its defaults on the final databases and sign-off
+runs of both levels: the tile's at ``tile-final-4`` (scan shift, layout
+figures), the top's at ``top-final-3`` (scan shift, layout figures, flat
+timing). Flat timing fails on the top's timing misses; the others pass.
 
 The reset and latency benches ran on the RTL of commit ``cc73505``. The
 8-lane build was not simulated.

@@ -203,8 +203,14 @@ if {[catch {
     # unannotated drivers with a load count.
     set listed 0
     set loaded {}
+    # the unannotated drivers are listed between the two counts
+    set listing 0
     foreach line [split $annotation \n] {
-      if {[regexp {^ (\S+)$} $line -> name]} {
+      if {[string match "Found * partially unannotated drivers." $line]} {
+        set listing 0
+      } elseif {[string match "Found * unannotated drivers." $line]} {
+        set listing 1
+      } elseif {$listing && [regexp {^ (\S+)$} $line -> name]} {
         incr listed
         if {[driver_loads $name] > 0} {
           lappend loaded $name
