@@ -25,7 +25,7 @@ CELL_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 
 .PHONY: all check ci-tile check-tile check-top signoff signoff-tile signoff-top pictures \
 	tile-synth tile-floorplan tile-place tile-route tile-congestion tile-abstract \
-	top-synth top-floorplan top-place top-cts top-route top-congestion top-detail top-eco top-final top-views
+	top-synth top-floorplan top-place top-cts top-repair top-route top-congestion top-detail top-eco top-final top-views
 .PHONY: FORCE
 .DELETE_ON_ERROR:
 
@@ -181,6 +181,7 @@ top-place: $(TOP)/place.odb
 top-route: $(TOP)/route.odb
 top-congestion: $(TOP)/reports/channel_congestion.rpt
 top-cts: $(TOP)/cts.odb
+top-repair: $(TOP)/repaired.odb
 top-detail: $(TOP)/detail.odb
 top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final/final.gds
@@ -224,10 +225,17 @@ $(TOP)/cts.stamp: $(TOP)/place.odb $(TILE_VIEWS) FORCE
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(OPENROAD) flow/te_top/cts.tcl 2>&1 | tee $(TOP)/logs/cts.log
 
-$(TOP)/route.stamp: $(TOP)/cts.odb FORCE
-	$(call stamp,$(TOP)/cts.odb flow/te_top/route.tcl $(ROUTE_SCRIPTS) $(TOP_FLOW))
+# repair on the parasitics of a first global route, then a route afresh
+$(TOP)/repair.stamp: $(TOP)/cts.odb $(TILE_VIEWS) FORCE
+	$(call stamp,$(TOP)/cts.odb $(TILE_VIEWS) flow/te_top/repair.tcl $(ROUTE_SCRIPTS) $(TOP_FLOW))
 
-$(TOP)/route.odb $(TOP)/detail.odb: THREADS := $(TOP_ROUTE_THREADS)
+$(TOP)/repaired.odb $(TOP)/route.odb $(TOP)/detail.odb: THREADS := $(TOP_ROUTE_THREADS)
+$(TOP)/repaired.odb: $(TOP)/repair.stamp
+	$(OPENROAD) flow/te_top/repair.tcl 2>&1 | tee $(TOP)/logs/repair.log
+
+$(TOP)/route.stamp: $(TOP)/repaired.odb FORCE
+	$(call stamp,$(TOP)/repaired.odb flow/te_top/route.tcl $(ROUTE_SCRIPTS) $(TOP_FLOW))
+
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(OPENROAD) flow/te_top/route.tcl 2>&1 | tee $(TOP)/logs/route.log
 
@@ -253,10 +261,11 @@ $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(OPENROAD) flow/te_top/eco_extract.tcl 2>&1 | tee $(TOP)/logs/eco_extract.log
 	$(OPENROAD) flow/te_top/eco.tcl 2>&1 | tee $(TOP)/logs/eco.log
 
-# TOP_ECO=1 puts the ECO stage between the detailed route and fill. It has
-# not been run on a routed database yet: tried on the global route, its hold
-# repair needed 1,750 cells and moved 10,006 in legalisation (top-final-2),
-# so by default the detailed route is filled and streamed as it is.
+# TOP_ECO=1 puts the ECO stage between the detailed route and fill. Tried
+# on the routed database of run top-final-3 (2,441 router violations), it
+# added 2,135 cells and its incremental global route of 6,670 nets had not
+# ended after 101 minutes, so by default the detailed route is filled and
+# streamed as it is, and hold is repaired before the final global route.
 TOP_ECO ?= 0
 TOP_FINAL_INPUT := $(if $(filter 1,$(TOP_ECO)),$(TOP)/eco.odb,$(TOP)/detail.odb)
 
@@ -313,6 +322,8 @@ signoff/te_top.bumps.toml: $(TOP)/bumps.toml
 	cp $< $@
 
 include scripts/checks.mk
+include scripts/handoff.mk
+include scripts/integration.mk
 
 # the test command: model, cases, bench and mutants at both levels, the tile
 # through global placement with its floorplan check, and the early checks

@@ -91,17 +91,38 @@ foreach entry $srams {
     error "cts: no net of $root for [$inst getName]"
   }
   lassign $best net dx dy arrival
+  # Only the level-2 nets of the register tree switch early enough, so the
+  # hub's SRAMs hang up to 315 um from their tap. One buffer half way left
+  # such a branch to the router's layer choice; it gets one every 80 um,
+  # spread along the L from the tap, first along x and then along y.
   set name sram_clock_[incr sram_count]
-  set buffer [odb::dbInst_create $block $sram_buffer $name]
-  set branch [odb::dbNet_create $block ${name}_net]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $branch
-  $pin connect $branch
-  $buffer setLocation [expr {($px + $dx) / 2}] [expr {($py + $dy) / 2}]
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on %s (%.1f ps) through %s, %.1f um away" \
-    [$inst getName] [$net getName] $arrival $name [expr {$distance / 1000.0}]]
+  set stages [expr {max(1, int(ceil($distance / 80000.0)))}]
+  set span_x [expr {$px - $dx}]
+  set span_y [expr {$py - $dy}]
+  set length [expr {abs($span_x) + abs($span_y)}]
+  set feed $net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set along [expr {double($stage) / ($stages + 1) * $length}]
+    if {$along <= abs($span_x)} {
+      set bx [expr {$dx + ($span_x < 0 ? -$along : $along)}]
+      set by $dy
+    } else {
+      set bx $px
+      set by [expr {$dy + ($span_y < 0 ? -1 : 1) * ($along - abs($span_x))}]
+    }
+    set buffer_name [expr {$stage == 1 ? $name : "${name}_$stage"}]
+    set buffer [odb::dbInst_create $block $sram_buffer $buffer_name]
+    set branch [odb::dbNet_create $block ${buffer_name}_net]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation [expr {round($bx)}] [expr {round($by)}]
+    $buffer setPlacementStatus PLACED
+    set feed $branch
+  }
+  $pin connect $feed
+  puts [format "cts: %s on %s (%.1f ps) through %s and %d buffers, %.1f um away" \
+    [$inst getName] [$net getName] $arrival $name $stages [expr {$distance / 1000.0}]]
 }
 global_connect
 

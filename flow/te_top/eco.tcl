@@ -114,15 +114,42 @@ repair_timing -hold -hold_margin 4 -allow_setup_violations -repair_tns 100
 set_dont_use $dont_use
 eco_summary repaired
 
-# Cells are not locked while the new ones are legalised: with every other
-# cell locked, 174 of 3,256 hold buffers found no site in the fetch strips
-# (DPL-0036, in a trial on global-route parasitics). Cells that the
-# legaliser moves are counted as changed instead.
+# New and resized cells are legalised with every other cell locked, so
+# that only their own nets are rerouted. Where they find no site (with 3,256
+# hold buffers, 174 found none in the fetch strips, DPL-0036, in a trial on
+# global-route parasitics), every cell may move, and the legaliser's moves
+# count as changes. Unlocked from the start, that legalisation moved 10,347
+# cells for 2,135 new ones on the routed database of run top-final-3.
 set places [dict create]
+set locked {}
 foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  set name [$inst getName]
+  dict set places $name [list {*}[$inst getLocation] [$inst getOrient]]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
-detailed_placement -max_displacement {1000 200}
+# A hold buffer may land farther away, since its wire only adds delay, so
+# the locked legalisation is tried again with a wider reach before every
+# cell is freed. With a reach of 60 x 20 um, 83 of 2,135 new cells found
+# no site on the routed database of run top-final-3.
+set failed 1
+foreach reach {{60 20} {400 80}} {
+  set failed [catch {detailed_placement -max_displacement $reach} message]
+  if {!$failed} {
+    break
+  }
+  puts "eco: new cells alone found no legal sites within $reach um ($message)"
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {$failed} {
+  puts "eco: every cell may move"
+  detailed_placement -max_displacement {1000 200}
+}
 set changed {}
 set moved 0
 foreach inst [$block getInsts] {

@@ -221,9 +221,13 @@ foreach pattern {axil_aw* axil_w* axil_b* axil_ar* axil_r*} {
   lappend axil_pins {*}[bus_bits $pattern]
 }
 # Over a tile only M7 is free, so the configuration pins sit above the
-# fetch strips and coded buffers of pair 2, where M5 reaches them too.
+# coded buffers of pair 2, where M5 reaches them too and their wires run
+# straight down over the buffers to the port in the channel under pair 2.
+# Over the fetch strips they crossed the strips' own wires: the AXI4-Lite
+# write data was among the nets of the global route's full gcells at the
+# top of pair 2's left strip (run top-final-2).
 spread_pins $axil_pins top $die_height $pin_layers_vertical \
-  [expr {$leg_left + $width(tile) + 1}] [expr {$leg_left + $tile_right - 1}]
+  [expr {$leg_left + $buffer_left + $macro_halo}] [expr {$leg_left + $buffer_right + $width(coded) - $macro_halo}]
 
 set noc_pins {noc_in_valid noc_in_ready}
 lappend noc_pins {*}[bus_bits noc_in_kind*] {*}[bus_bits noc_in_addr*] {*}[bus_bits noc_in_data*]

@@ -32,8 +32,36 @@ proc held_by {name prefixes} {
   return 0
 }
 
+# Mean place (dbu) of the macro pins that a cell meets on small nets, when
+# those pins face the box (lx ly ux uy, dbu) from within reach of its sides,
+# or an empty list. Nets with more than six pins (resets, clocks, enables)
+# do not count.
+proc facing_pin_place {inst lx ly ux uy reach} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] > 6} continue
+    foreach other $iterms {
+      if {![[[$other getInst] getMaster] isBlock]} continue
+      set pin [$other getBBox]
+      set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      if {$px < $lx - $reach || $px > $ux + $reach || $py < $ly || $py > $uy} continue
+      lappend xs $px
+      lappend ys $py
+    }
+  }
+  if {![llength $xs]} {
+    return {}
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
 proc hold_in_box {name box prefixes} {
-  global held_prefixes
+  global held_prefixes halo dbu
   set block [ord::get_db_block]
   lassign $box lx ly ux uy
   set region [odb::dbRegion_create $block $name]
@@ -60,8 +88,15 @@ proc hold_in_box {name box prefixes} {
   if {![llength $members]} {
     error "no cell for $name"
   }
-  # Both coordinates are spread evenly over the box by rank, so that the
-  # legalizer finds room nearby and the placer's order survives on each axis.
+  # A cell that meets the pins of the tile or the coded buffer beside the
+  # box goes level with them, at the box's side that faces them. The rest
+  # are spread evenly over the box by rank, so that the legalizer finds room
+  # nearby and the placer's order survives on each axis. Spread by rank
+  # alone (run top-final-3), the pair stages' registers stood up to 40 um
+  # above or below the tile pins that they drive: their wires ran along the
+  # strip, and the leg's branches all turned in at the strip's upper end,
+  # where the global route overflowed and the detailed route left four
+  # fifths of its violations.
   set count [llength $members]
   set rank 0
   foreach member [lsort -integer -index 0 $members] {
@@ -73,15 +108,26 @@ proc hold_in_box {name box prefixes} {
     dict set y_rank [lindex $member 2] $rank
     incr rank
   }
+  set aligned 0
   foreach member $members {
     set inst [lindex $member 2]
     $group addInst $inst
     set master [$inst getMaster]
-    set x [expr {$lx + int(double([dict get $x_rank $inst]) / $count * ($ux - $lx - [$master getWidth]))}]
-    set y [expr {$ly + int(double([dict get $y_rank $inst]) / $count * ($uy - $ly - [$master getHeight]))}]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set facing [facing_pin_place $inst $lx $ly $ux $uy [expr {$halo + round($dbu)}]]
+    if {[llength $facing]} {
+      lassign $facing px py
+      set x [expr {min(max($px - $width / 2, $lx), $ux - $width)}]
+      set y [expr {min(max($py - $height / 2, $ly), $uy - $height)}]
+      incr aligned
+    } else {
+      set x [expr {$lx + int(double([dict get $x_rank $inst]) / $count * ($ux - $lx - $width))}]
+      set y [expr {$ly + int(double([dict get $y_rank $inst]) / $count * ($uy - $ly - $height))}]
+    }
     $inst setLocation $x $y
   }
-  puts "place: $count cells held in $name, with $occupants that were there"
+  puts "place: $count cells held in $name, $aligned of them level with the macro pins they meet, with $occupants that were there"
 }
 
 # The placer leaves a few cells over the macros and in their halos, so the
@@ -241,11 +287,12 @@ foreach net [$block getNets] {
   }
   if {[dict size $loads] && [held_by $source {u_spine/u_leg_}]} {
     lappend legs $driver $loads
-  } elseif {[llength $hub_loads] && [regexp {^(?:u_spine/g_pair\[(\d)\]|g_fetch\[(\d)\])\.} $source -> pair tile]} {
+  } elseif {[llength $hub_loads] && [regexp {^(?:u_spine/g_pair\[(\d)\]\.g_side\[(\d)\]|g_fetch\[(\d)\])\.} $source -> pair side tile]} {
     if {$pair eq ""} {
       set pair [expr {$tile / 2}]
+      set side [expr {$tile % 2}]
     }
-    lappend returns $driver $hub_loads $pair
+    lappend returns $driver $hub_loads $pair $side
   }
 }
 set repeaters 0
@@ -262,19 +309,35 @@ foreach {driver loads} $legs {
     incr repeaters
   }
 }
+# Returns of pairs 1 and 2 leave their strip in the channel under their
+# pair and come down over the coded buffers' column beside it, so that
+# they cross no other pair's strip. Brought down the strips, they ran
+# through pair 0's strips where the global route overflows (681 gcell
+# edges in all). Moved, they left that overflow as it was (716), so the
+# pair stage's own wires cause it.
 set hub_edge [expr {double($hub_right) / $dbu - 3.0}]
-foreach {driver loads pair} $returns {
+foreach {driver loads pair side} $returns {
   set x [expr {double([lindex [[$driver getInst] getLocation] 0]) / $dbu}]
   if {$pair == 3} {
     set loads [list [add_repeater $loads $hub_edge $edge_y(3)]]
     incr repeaters
+    add_repeater $loads $x $edge_y(3)
+  } elseif {$pair > 0} {
+    set tile [expr {2 * $pair + $side}]
+    if {$side == 0} {
+      set x [expr {double([$buffer_box($tile) xMin]) / $dbu + 3.0}]
+    } else {
+      set x [expr {double([$buffer_box($tile) xMax]) / $dbu - 3.0}]
+    }
+    set loads [list [add_repeater $loads $x $edge_y(0)]]
+    incr repeaters
+    add_repeater $loads $x $edge_y($pair)
   } else {
-    set pair 0
+    add_repeater $loads $x $edge_y(0)
   }
-  add_repeater $loads $x $edge_y($pair)
   incr repeaters
 }
-puts "place: $repeaters repeaters on [expr {[llength $legs] / 2}] leg wires and [expr {[llength $returns] / 3}] returns"
+puts "place: $repeaters repeaters on [expr {[llength $legs] / 2}] leg wires and [expr {[llength $returns] / 4}] returns"
 detailed_placement
 
 # scan chains

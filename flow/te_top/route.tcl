@@ -9,7 +9,7 @@ foreach corner {slow fast} {
 }
 read_liberty -corner slow build/te_tile/views/te_tile_ss.lib
 read_liberty -corner fast build/te_tile/views/te_tile_ff.lib
-read_db build/te_top/cts.odb
+read_db build/te_top/repaired.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
@@ -50,9 +50,6 @@ file delete build/te_top/reports/congestion.rpt
 global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file build/te_top/reports/congestion.rpt
 
-# Timing is repaired at the clock tree stage only. Repair on global-route
-# parasitics (680 buffers) and its incremental route ran past 30 minutes
-# here, so the route goes to the detailed router as it is.
 write_db build/te_top/route.odb
 
 # timing on global-route parasitics
