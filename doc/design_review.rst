@@ -4,7 +4,8 @@ Maesteg-TE design review
 The plan was reviewed against the requirements before design work began,
 with each finding shown by a failing case worked by hand. The findings
 R1 to R11 came from that review. Cases A to E came from reading the corrected
-plan against its own rules. The specification and the interface manual
+plan against its own rules. Items F to J came from the top's layout runs and
+the hand-off views. The specification and the interface manual
 contain all fixes below.
 
 The testbench runs are listed in the verification section of the
@@ -170,3 +171,71 @@ here.
      - The load sender must restart the complete load after a core reset and
        wait for ``LOAD_COUNT`` to include its last beat before START
      - ``test=core_reset``
+   * - F
+     - The tool builds the ``core_clk`` tree over about 500 um. On the
+       routed top (run ``top-final-3``) register clocks arrive from 560 to
+       912 ps at SS, and the gated pair-stage registers of tile 0 (median
+       752 ps) are clocked 64 ps after the leg registers that feed them
+       (688 ps). Hold then fails by 113 ps at SS and 98 ps at FF at 905
+       endpoints, so this is skew and not corner spread
+     - Serious
+     - Open. Hold buffers before the final global route were tried (run
+       ``top-final-4``): 2,586 of them, with 791 more hold cells than before
+       in pair 0's left fetch strip and the hub strip under it, and the global route's overflow rose from 723 to
+       11,567 gcell edges there. The tree needs a designed trunk with the
+       builder below its taps
+     - Clock and slack checks of the top's sign-off run (open in
+       ``signoff/pending``)
+   * - G
+     - Repair ran at the clock tree stage only, so the leg's and the returns'
+       long nets were never buffered on their routed lengths. 994 pins
+       exceeded the 320 ps slew limit at SS, worst 925 ps (run
+       ``top-final-3``)
+     - Serious
+     - A repair stage works on the parasitics of a first global route, with
+       15% slew and capacitance margins, and the router then starts afresh.
+       It found 502 slew violations and added 564 buffers (run
+       ``top-final-4``)
+     - Electrical check of the top's sign-off run, not yet run on a layout
+       repaired this way
+   * - H
+     - Four fifths of the 2,441 router violations lay at the top of pair 2's
+       left fetch strip (run ``top-final-3``). The pair stages' registers,
+       spread over their strip by rank, stood up to 40 um above or below the
+       tile pins they drive, so their wires ran along the strip, and the
+       AXI4-Lite pins over the strip brought their wires through it
+     - Serious
+     - A cell that meets the pins of the tile or coded buffer beside its
+       strip is placed level with them, and the AXI4-Lite pins stand over
+       the coded buffers only. The first global route's overflow fell from
+       3,100 to 681 gcell edges, and from over 1,400 to 3 at the top of pair
+       2. What is left lies in pair 0's strips 30 to 44 um above their foot
+       (run ``top-final-4``)
+     - Global-route congestion report of the top (``make top-route``), run
+       ``top-final-4``. Routing, DRC and LVS of the top's sign-off run stay
+       open
+   * - I
+     - The drop analysis counts each tile copy with the 7.219 mW of the
+       tile's own sign-off run, an average over a run in which the tiles are
+       busy 1,847 of 18,444 cycles. Over the workload's steady window the
+       power estimate of ``make power`` is about twice that figure, so the
+       top's static drop at steady state is understated
+     - Moderate
+     - Open. The drop budget is now split 0.5% for the tile and 2.5% for
+       the top, from the tile's measured 0.21% and the top's 2.22% (run
+       ``top-final-3``)
+     - IR-drop check of the top's sign-off run. The steady-state figure
+       rests on ``make power``, whose activity is simulated at the
+       registers and propagated elsewhere
+   * - J
+     - The tile's timing views were written from a timer without
+       parasitics, since the extraction's result reaches the timer only
+       when its SPEF is read back. The SS view gave the clock pin 2.3 fF
+       instead of 12.2 fF and a clock insertion of 156 to 216 ps instead of
+       204 to 262 ps, so the top balanced its tree against too early a tile
+     - Serious
+     - Both levels' views scripts read the SPEF back before the views are
+       written. The top's clock tree was built again on the new views (run
+       ``top-final-4``)
+     - The top's read-back of its own views (``make handoff``) and flat
+       timing with every tile copy's parasitics (``make flat-timing``)

@@ -737,8 +737,10 @@ The top adds M5 straps over the SRAMs (whose own rails are on M4), M7 straps
 over the tiles and an M8 and M9 mesh fed at the bump sites.
 
 The static IR drop is at most 3% of the supply on each rail, counted over
-both levels because their drops add. It is shared as 1.0% inside the tile
-(7 mV at 0.7 V) and 2.0% at the top (14 mV).
+both levels because their drops add. It is shared as 0.5% inside the tile
+(3.5 mV at 0.7 V) and 2.5% at the top (17.5 mV). The tile's routed grid
+drops 0.22% at 7.2 mW, so most of the budget goes to the mesh that carries
+every tile's current from the bumps.
 
 The top's drop analysis takes 6 mW for each ``fakeram7_256x256`` and 2 mW
 for each ``fakeram_256x64``, which is 8 x 6 + 9 x 2 = 66 mW (94 mA at 0.7 V).

@@ -210,6 +210,26 @@ standard-cell area.
      - 2,441 router violations; 450 DRC markers on 456 of 2,279 windows
      - 52,372 placed cells, 94,761 with the macros
      - `top-final-3.rst <top-final-3.rst>`_
+   * - ``tile-final-5``
+     - 8453de1
+     - sign-off of ``tile-final-4``'s layout against the split drop budget
+     - +32.9 extracted
+     - 0
+     - +3.9 extracted
+     - 0
+     - 0 judged markers
+     - 4,205
+     - `tile-final-5.rst <tile-final-5.rst>`_
+   * - ``top-final-4``
+     - 2a54a9e, tile views of 41dbd94
+     - repair before the final global route; no detailed route
+     - +13.6 on the first route after repair, -576.3 on the route after it
+     - -22,229 on the route after repair
+     - +5.0 after repair, -79.5 on the route after it
+     - 681 (first route), 11,567 (route after repair)
+     - not run
+     - 94,749 with the macros
+     - `top-final-4.rst <top-final-4.rst>`_
    * - ``function-1``
      - 7b702c7
      - bench, coverage, mutants
