@@ -182,3 +182,18 @@ Still open
 Every sign-off miss of ``top-final-3`` stays open, since the top has no new
 final layout: routing, DRC, LVS, slack, electrical limits, clocks. Its
 static drop (2.22% on VDD, 2.15% on VSS) is within the new 2.5% limit.
+
+Pictures
+--------
+
+.. image:: te_top_place_4.png
+   :width: 400
+   :alt: te_top placed after the repair stage
+
+.. image:: te_top_route_4_congestion.png
+   :width: 400
+   :alt: congestion of the route after the repair stage
+
+The placement after the repair stage, with the hub units, the spine and
+the fetch units highlighted, and the congestion map of the route after it,
+both from ``make top-congestion``.
