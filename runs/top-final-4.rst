@@ -147,6 +147,41 @@ such a branch to the router, so a branch now gets a buffer every 80 um (2
 to 4 each). ``clock_tree_synthesis -balance_levels``, tried in a scratch
 copy, is obsolete in this OpenROAD (CTS-0132) and built the same tree.
 
+Clock arrivals at SS after the tree stage, on its own wire estimate (M5
+for clock nets), by group of sinks (a scratch report on ``cts.odb``), ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Min
+     - Median
+     - Max
+   * - Pair stages, tiles 0 and 1
+     - 778, 769
+     - 783, 829
+     - 812, 833
+   * - Pair stages, tiles 6 and 7
+     - 763, 799
+     - 766, 802
+     - 814, 876
+   * - Fetch units (eight)
+     - 628 to 792
+     - 772 to 865
+     - 781 to 876
+   * - Hub: spine root, ingress, drain, sequencer
+     - 758 to 815
+     - 804 to 826
+     - 830 to 834
+   * - Tile clock pins
+     - 496
+     - 535
+     - 561
+
+The two sides of a pair differ by up to 46 ps at their median, the tiles'
+clock pins by 65 ps among themselves, and each fetch unit spreads over up
+to 154 ps. These are the differences that hold repair fills with delay.
+
 ECO stage on a routed database
 ------------------------------
 
