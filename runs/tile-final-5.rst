@@ -43,3 +43,13 @@ the new ones from ``top-final-4`` on (design review item J). The views were
 also rewritten once more after the netlist view dropped its fill and tap
 cells. Their Liberty and SDC files did not change, and only the netlist and
 the SPEF's date line did.
+
+Release bars
+------------
+
+``signoff run signoff/te_tile.toml -j 3 --release`` then ran on the same
+layout (40 minutes): ``SIGNOFF PASS``, 28 checks passed, the record check
+among them, which found the run's 21 figures equal to the tile's rows in
+``runs/signoff.csv``. No item is open, so none is listed in
+``signoff/pending``. The top's release run waits for a passing sign-off of
+the top.
