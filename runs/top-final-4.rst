@@ -7,7 +7,8 @@ the route stages). Its clock tree was built on the tile's new timing views
 (41dbd94, record ``tile-final-5``), whose clock insertion is about 50 ps longer. As
 before, every slack rests on the SRAMs' typical-only views with their 10%
 derate. No detailed route was started on the repaired global route, for
-the reason given below.
+the reason given below. A scratch detailed route of the first global route
+converged to 57 violations.
 
 Strip congestion
 ----------------
@@ -135,6 +136,53 @@ of tile 2 (98). Hold is the clock tree's skew, not
 a delay that buffers should make up (design review item F): no detailed
 route was started on this route, and the tree has to be designed before the
 repair stage can close hold.
+
+Detailed route of the first global route
+----------------------------------------
+
+To see whether the router converges once the strips are placed at pin
+level, a scratch copy of the route stage read the clock tree database
+without the repair stage, so its global route is the first one above (723
+gcell edges over capacity; setup -334.8 ps, hold -109.1 ps, register clocks
+789 to 920 ps at SS), and a scratch copy of ``flow/te_top/detail.tcl`` (16
+rounds, 12 threads) routed it. It is not the flow's database, which routes
+after the repair stage, and it was not filled, streamed or signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - ``top-final-3``
+     - Scratch route
+   * - 0
+     - 28,429
+     - 20,422
+   * - 1
+     - 10,971
+     - 5,338
+   * - 2
+     - 9,816
+     - 4,937
+   * - 3
+     - 4,174
+     - 563
+   * - 4
+     - 3,490
+     - 258
+   * - 8
+     - 2,441
+     - 127
+   * - 16
+     - not run
+     - 57
+   * - Time
+     - 2 h 9 min for rounds 0 to 8
+     - 1 h 55 min for rounds 0 to 16
+
+The router converged. Of the 57 markers left, 52 lie along tile 6's pin
+edge (x 325 to 350 um, y 0 to 100 um), between ``spine_data`` nets, the
+tile's pins and the VDD grid, mostly on M4 to M6, and five in pair 0's left
+strip. Nothing is left at the top of pair 2.
 
 Clock tree
 ----------
