@@ -23,11 +23,14 @@ step() {
 step model python3 -m unittest discover -s tests -p 'test_*.py'
 step cases bash -c 'python3 tests/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 
-# bench and mutants, beside the tile flow
-signoff run signoff/te_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile_function \
+# bench and mutants, beside the tile flow, at six cores each: at the
+# default of every core each, the two runs and the flow asked for three times
+# the machine, and one run of the mutants check stopped when a bench script
+# it had just written could not be started ("Text file busy").
+signoff run signoff/te_tile.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile_function \
   > "$out/tile_function.log" 2>&1 &
 tile_function=$!
-signoff run signoff/te_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function \
+signoff run signoff/te_top.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function \
   > "$out/top_function.log" 2>&1 &
 top_function=$!
 
