@@ -220,7 +220,7 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 	$(OPENROAD) flow/te_top/place.tcl 2>&1 | tee $(TOP)/logs/place.log
 
 $(TOP)/cts.stamp: $(TOP)/place.odb $(TILE_VIEWS) FORCE
-	$(call stamp,$(TOP)/place.odb $(TILE_VIEWS) flow/te_top/cts.tcl $(CTS_SCRIPTS) $(TOP_FLOW))
+	$(call stamp,$(TOP)/place.odb $(TILE_VIEWS) flow/te_top/cts.tcl flow/te_top/clock_trunk.tcl $(CTS_SCRIPTS) $(TOP_FLOW))
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(OPENROAD) flow/te_top/cts.tcl 2>&1 | tee $(TOP)/logs/cts.log

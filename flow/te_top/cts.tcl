@@ -34,39 +34,62 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $srams] SRAM clock pins held off the tree"
 
 # clock trees
-# The tiles' Liberty gives their insertion delay as clock tree paths, which
-# the builder balances against the top's registers.
+# core_clk: the top's own trunk to one tap for each fetch strip and five in
+# the hub, the tree builder below the taps and the clock gates, and delay
+# buffers that balance the whole (flow/te_top/clock_trunk.tcl). cfg_clk is
+# the tree builder's alone.
+source flow/te_top/clock_trunk.tcl
 set_wire_rc -clock -layer M5
+set tap_nets [build_clock_trunk $block BUFx12_ASAP7_75t_L]
+set gated_nets [gated_clock_nets $block]
+# The tree builder reads the list as one string of names, some of which
+# hold backslashes, so it gets them joined rather than as a Tcl list.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets \
+  -clk_nets [join [concat $tap_nets $gated_nets cfg_clk] " "]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "cts: core_clk arrivals by group before balancing"
+report_clock_trunk $block
+balance_clock_trunk $block BUFx4_ASAP7_75t_L 10.0 build/te_tile/views/te_tile_ss.lib
+puts "cts: core_clk arrivals by group after balancing"
+report_clock_trunk $block
 
 # SRAM clock branches
 # An SRAM reads out 218 ps after its clock and holds its inputs for 50 ps,
 # so it is clocked about 100 ps ahead of the registers around it. That
 # costs the short paths into it some setup slack, and spares hold buffers on
-# every address and data pin. Each SRAM hangs, through a buffer half way,
-# on the nearest net of its clock's register tree whose driver switches
-# 110 to 160 ps before the mean register clock at the fast corner.
+# every address and data pin. The SRAMs' view is typical only, so their
+# clock-to-output is the same at every corner while the registers' clock
+# scales with the corner: with the taps' delay buffers the registers are
+# clocked 1.75 times later at SS than at FF. A branch chosen 110 to 160 ps
+# ahead at FF was 284 ps ahead at SS, which failed both hold out of the
+# SRAM and setup into it. Each SRAM now hangs, through buffers, on the
+# nearest net of its clock's tree above the clock gates whose driver
+# switches 150 to 200 ps before the mean register clock at SS; the branch
+# adds 40 to 80 ps.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-proc mean_latency {clock} {
+proc mean_latency {clock {side min}} {
   set sum 0.0
   set count 0
   foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered -cells] -filter "is_clock == 1"] {
-    set sum [expr {$sum + [get_property $pin arrival_min_rise]}]
+    set sum [expr {$sum + [get_property $pin arrival_${side}_rise]}]
     incr count
   }
   return [expr {$sum / $count}]
 }
-set core_latency [mean_latency core_clk]
+set core_latency [mean_latency core_clk max]
+set tree_nets {}
+foreach net [trunk_tree_nets $block] { dict set tree_nets [$net getName] 1 }
 set candidates {}
 foreach net [$block getNets] {
-  if {![string match "clknet_*" [$net getName]]} continue
+  if {![dict exists $tree_nets [$net getName]]} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
-  set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_min_rise]
-  if {$arrival eq "" || $arrival < $core_latency - 160.0 || $arrival > $core_latency - 110.0} continue
+  set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+  if {$arrival eq "" || $arrival < $core_latency - 200.0 || $arrival > $core_latency - 150.0} continue
   lassign [$driver getAvgXY] found dx dy
   lappend candidates [list $net $dx $dy $arrival]
 }
@@ -80,7 +103,6 @@ foreach entry $srams {
   set distance inf
   foreach candidate $candidates {
     lassign $candidate net dx dy arrival
-    if {![string match "*_${root}_*" [$net getName]]} continue
     set here [expr {abs($dx - $px) + abs($dy - $py)}]
     if {$here < $distance} {
       set distance $here
@@ -91,10 +113,9 @@ foreach entry $srams {
     error "cts: no net of $root for [$inst getName]"
   }
   lassign $best net dx dy arrival
-  # Only the level-2 nets of the register tree switch early enough, so the
-  # hub's SRAMs hang up to 315 um from their tap. One buffer half way left
-  # such a branch to the router's layer choice; it gets one every 80 um,
-  # spread along the L from the tap, first along x and then along y.
+  # A branch gets a buffer every 80 um, spread along the L from the tap,
+  # first along x and then along y; one buffer half way on a 315 um branch
+  # had left it to the router's layer choice.
   set name sram_clock_[incr sram_count]
   set stages [expr {max(1, int(ceil($distance / 80000.0)))}]
   set span_x [expr {$px - $dx}]
