@@ -179,13 +179,20 @@ here.
        (688 ps). Hold then fails by 113 ps at SS and 98 ps at FF at 905
        endpoints, so this is skew and not corner spread
      - Serious
-     - Open. Hold buffers before the final global route were tried (run
-       ``top-final-4``): 2,586 of them, with 791 more hold cells than before
-       in pair 0's left fetch strip and the hub strip under it, and the global route's overflow rose from 723 to
-       11,567 gcell edges there. The tree needs a designed trunk with the
-       builder below its taps
-     - Clock and slack checks of the top's sign-off run (open in
-       ``signoff/pending``)
+     - The top now builds its own ``core_clk`` trunk from the root to one
+       tap for each fetch strip and five in the hub, each branch a two-pin
+       wire with its own driver, with the tree builder only below the taps
+       and the clock gates, and delay buffers that balance the taps, the
+       clock gates and each strip's registers against its tile's pin plus
+       the tile's insertion from its view. Hold buffers at the tree stage
+       fell from 2,915 to 400, and at the first global route 100 endpoints
+       fail hold, worst -37.0 ps, against 1,461 at -110.2 ps (run
+       ``top-final-5``). A first trunk that fed five branches from one net
+       lost its balance in the global route (a 5.6 kohm detour, 185 ps of
+       skew at FF) and was replaced
+     - Clock and slack checks of the top's sign-off run, not yet run on
+       this tree (open in ``signoff/pending``); the tree stage's and repair
+       stage's logs
    * - G
      - Repair ran at the clock tree stage only, so the leg's and the returns'
        long nets were never buffered on their routed lengths. 994 pins

@@ -60,12 +60,15 @@ set trunk_taps {
 }
 
 proc trunk_net_name {node} {
-  return [expr {$node eq "port" ? "core_clk" : "clock_trunk_${node}"}]
+  return [expr {$node eq "port" ? "core_clk" : "clock_trunk_${node}_net"}]
 }
 
+# A net gets the name of its driver with "_net" added: a net named as an
+# instance made the parasitics' node names ("name:14") read as that
+# instance's pins, and the trunk nets lost their parasitics.
 proc trunk_buffer {block master name feed x y} {
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect [$block findNet $feed]
   [$inst findITerm Y] connect $net
@@ -85,15 +88,42 @@ proc trunk_buffer {block master name feed x y} {
 proc build_clock_trunk {block buffer_master} {
   global trunk_nodes trunk_taps
   set master [[ord::get_db] findMaster $buffer_master]
+  # Each trunk point and tap is fed by a buffer of its own that stands at its
+  # parent, so that every long wire has two pins and the parent's net stays
+  # within a few um. With one net from the hub node to five points (81 fF),
+  # the first global route took the branch to pair 0's right tap through
+  # 5.6 kohm, three times its straight length, and clocked that strip 185 ps
+  # after the leg registers that feed it at FF.
+  set ::trunk_feed {}
+  set points {}
+  set children {}
   foreach {node parent x y} $trunk_nodes {
-    trunk_buffer $block $master [trunk_net_name $node] [trunk_net_name $parent] $x $y
+    dict set points $node [list $x $y]
+    if {$parent eq "port"} {
+      set feed core_clk
+    } else {
+      lassign [dict get $points $parent] px py
+      dict incr children $parent
+      set index [dict get $children $parent]
+      trunk_buffer $block $master clock_trunk_${node}_drive [trunk_net_name $parent] \
+        [expr {$px + 1.5 * $index}] $py
+      set feed clock_trunk_${node}_drive_net
+    }
+    trunk_buffer $block $master clock_trunk_$node $feed $x $y
+    dict set ::trunk_feed clock_trunk_$node $feed
   }
   set taps {}
   set tile_tap {}
   foreach {tap parent x y tile} $trunk_taps {
-    trunk_buffer $block $master clock_tap_$tap [trunk_net_name $parent] $x $y
-    trunk_buffer $block $master clock_tap_${tap}_inner clock_tap_$tap [expr {$x + 1.0}] $y
-    trunk_buffer $block $master clock_tap_${tap}_regs clock_tap_${tap}_inner [expr {$x + 2.0}] $y
+    lassign [dict get $points $parent] px py
+    dict incr children $parent
+    set index [dict get $children $parent]
+    trunk_buffer $block $master clock_tap_${tap}_drive [trunk_net_name $parent] \
+      [expr {$px + 1.5 * $index}] $py
+    trunk_buffer $block $master clock_tap_$tap clock_tap_${tap}_drive_net $x $y
+    dict set ::trunk_feed clock_tap_$tap clock_tap_${tap}_drive_net
+    trunk_buffer $block $master clock_tap_${tap}_inner clock_tap_${tap}_net [expr {$x + 1.0}] $y
+    trunk_buffer $block $master clock_tap_${tap}_regs clock_tap_${tap}_inner_net [expr {$x + 2.0}] $y
     lappend taps $tap $x $y
     if {$tile ne ""} { dict set tile_tap $tile $tap }
   }
@@ -104,13 +134,13 @@ proc build_clock_trunk {block buffer_master} {
   foreach iterm [$port_net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match clock_trunk_* [$inst getName]]} continue
+    if {[string match clock_trunk_* [$inst getName]] || [string match clock_tap_* [$inst getName]]} continue
     set master_name [[$inst getMaster] getName]
     if {$master_name eq "te_tile"} {
       set name [$inst getName]
       if {![dict exists $tile_tap $name]} { error "clock trunk: no tap for $name" }
       $iterm disconnect
-      $iterm connect [$block findNet clock_tap_[dict get $tile_tap $name]]
+      $iterm connect [$block findNet clock_tap_[dict get $tile_tap $name]_net]
       continue
     }
     if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
@@ -128,21 +158,21 @@ proc build_clock_trunk {block buffer_master} {
     }
     $iterm disconnect
     if {[string match ICG* $master_name]} {
-      $iterm connect [$block findNet clock_tap_${best}_inner]
-      lappend ::trunk_groups clock_tap_${best}_inner [$inst getName]/[[$iterm getMTerm] getName] gate $best
+      $iterm connect [$block findNet clock_tap_${best}_inner_net]
+      lappend ::trunk_groups clock_tap_${best}_inner_net [$inst getName]/[[$iterm getMTerm] getName] gate $best
       incr gates
     } else {
-      $iterm connect [$block findNet clock_tap_${best}_regs]
+      $iterm connect [$block findNet clock_tap_${best}_regs_net]
     }
     incr moved
   }
   if {[dict size $tile_tap] != 8} { error "clock trunk: [dict size $tile_tap] tiles on taps, not 8" }
   set nets {}
   foreach {tap x y} $taps {
-    lappend ::trunk_groups clock_tap_${tap}_inner clock_tap_${tap}_regs/A registers $tap
-    lappend nets clock_tap_${tap}_regs
+    lappend ::trunk_groups clock_tap_${tap}_inner_net clock_tap_${tap}_regs/A registers $tap
+    lappend nets clock_tap_${tap}_regs_net
   }
-  puts "clock trunk: [expr {[llength $trunk_nodes] / 4}] trunk buffers, [expr {[llength $taps] / 3}] taps, $moved sinks moved to them ($gates clock gates)"
+  puts "clock trunk: [expr {[llength $trunk_nodes] / 4}] trunk points, [expr {[llength $taps] / 3}] taps, $moved sinks moved to them ($gates clock gates)"
   return $nets
 }
 
@@ -276,7 +306,7 @@ proc balance_clock_trunk {block buffer_cell tolerance tile_liberty} {
       set gclk [[[$block findInst [file dirname $pin]] findITerm GCLK] getNet]
       set sinks [trunk_registers $gclk]
     } else {
-      set sinks [trunk_registers [$block findNet [file dirname $pin]]]
+      set sinks [trunk_registers [[[$block findInst [file dirname $pin]] findITerm Y] getNet]]
     }
     lappend groups [list $net [get_pins $pin] $sinks $tap]
     dict lappend tap_sinks $tap {*}$sinks
@@ -305,7 +335,7 @@ proc balance_clock_trunk {block buffer_cell tolerance tile_liberty} {
       set gap [expr {$registers - ([get_property $pin arrival_max_rise] + $insertion)}]
       if {$round == 1} { dict set way $tap [expr {$gap < 0 ? "registers" : "tile"}] }
       if {[dict get $way $tap] eq "registers" && $gap < -$tolerance} {
-        set inner [trunk_delay clock_tap_$tap $inner $buffer_cell]
+        set inner [trunk_delay clock_tap_${tap}_net $inner $buffer_cell]
         incr moved
       } elseif {[dict get $way $tap] eq "tile" && $gap > $tolerance} {
         trunk_delay [get_full_name [get_nets -of_objects $pin]] $pin $buffer_cell
@@ -328,7 +358,7 @@ proc balance_clock_trunk {block buffer_cell tolerance tile_liberty} {
   set hub_sinks {}
   set pairs {}
   foreach {tap parent x y tile} $trunk_taps {
-    set entry [list [trunk_net_name $parent] [get_pins clock_tap_$tap/A] [dict get $tap_sinks $tap] all]
+    set entry [list [dict get $::trunk_feed clock_tap_$tap] [get_pins clock_tap_$tap/A] [dict get $tap_sinks $tap] all]
     if {$tile eq ""} {
       lappend hub $entry
       lappend hub_sinks {*}[dict get $tap_sinks $tap]
@@ -337,7 +367,7 @@ proc balance_clock_trunk {block buffer_cell tolerance tile_liberty} {
     }
   }
   incr delays [balance_clock_groups hub $buffer_cell $tolerance "hub taps"]
-  lappend pairs [list clock_trunk_hub [get_pins clock_trunk_hub_core/A] $hub_sinks all]
+  lappend pairs [list [dict get $::trunk_feed clock_trunk_hub_core] [get_pins clock_trunk_hub_core/A] $hub_sinks all]
   incr delays [balance_clock_groups pairs $buffer_cell $tolerance "taps"]
   estimate_parasitics -placement
   puts "clock trunk: $delays delay buffers"
@@ -351,7 +381,7 @@ proc report_clock_trunk {block} {
       set sinks [trunk_registers $gclk]
       set label [file dirname $pin]
     } else {
-      set sinks [trunk_registers [$block findNet [file dirname $pin]]]
+      set sinks [trunk_registers [[[$block findInst [file dirname $pin]] findITerm Y] getNet]]
       set label [file dirname $pin]
     }
     set slow {}
