@@ -202,7 +202,9 @@ here.
      - A repair stage works on the parasitics of a first global route, with
        15% slew and capacitance margins, and the router then starts afresh.
        It found 502 slew violations and added 564 buffers (run
-       ``top-final-4``)
+       ``top-final-4``), and 511 with 627 buffers on the designed clock
+       trunk, leaving none; the route after it has 76 on global-route
+       parasitics, worst 495 ps (run ``top-final-5``), for the ECO stage
      - Electrical check of the top's sign-off run, not yet run on a layout
        repaired this way
    * - H
@@ -217,7 +219,9 @@ here.
        the coded buffers only. The first global route's overflow fell from
        3,100 to 681 gcell edges, and from over 1,400 to 3 at the top of pair
        2. What is left lies in pair 0's strips 30 to 44 um above their foot
-       (run ``top-final-4``)
+       (run ``top-final-4``). With few hold cells left in the strips, the
+       route after hold repair keeps that figure: 721 gcell edges, against
+       11,567 (run ``top-final-5``)
      - Global-route congestion report of the top (``make top-route``), run
        ``top-final-4``. Routing, DRC and LVS of the top's sign-off run stay
        open

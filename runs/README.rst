@@ -230,6 +230,17 @@ standard-cell area.
      - not run
      - 94,749 with the macros
      - `top-final-4.rst <top-final-4.rst>`_
+   * - ``top-final-5``
+     - 42de75a and bd9be3d, tile views of 41dbd94
+     - designed core_clk trunk, repair, route after repair; detailed
+       route started, stopped unfinished
+     - +10.5 after repair on the first route, -6.8 on the route after it
+     - -6.8 on the route after repair
+     - -1.7 after repair, -9.7 on the route after it
+     - 728 (first route), 721 (route after repair)
+     - not run
+     - 94,258 with the macros
+     - `top-final-5.rst <top-final-5.rst>`_
    * - ``function-1``
      - 7b702c7
      - bench, coverage, mutants

@@ -1,0 +1,381 @@
+Top: a designed core_clk distribution
+=====================================
+
+The top's clock tree stage was rebuilt around its own ``core_clk`` trunk
+(``flow/te_top/clock_trunk.tcl``, commit 42de75a, and the two corrections
+below), from the placement of ``top-final-4``, whose floorplan and placement
+stages are unchanged. The tile's views are those of 41dbd94. Thread counts
+are the Makefile's: 6 for the tree stage, 12 for the repair and route
+stages. Every slack rests on the SRAMs' typical-only views with their 10%
+derate. The detailed route was started and stopped, unfinished, at the
+session's end.
+
+Why the tree was redesigned
+---------------------------
+
+The tree builder, left to itself, built one H-tree for the registers over
+the L's bounding box, 13 buffer levels deep, behind seven delay buffers that
+matched it to a separate macro tree for the eight tile clock pins. The two
+trees parted at the root. A scratch report of that stage's database before
+its own hold repair (placement parasitics, clock nets on M5, both corners
+loaded) found 1,793 endpoints failing hold, worst -95.0 ps. By the group of
+the startpoint and the endpoint:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Startpoint to endpoint
+     - Failing endpoints
+     - Cause read on the worst path
+   * - input ports to ingress
+     - 541
+     - the ingress registers clocked at 829 ps at SS, 140 ps after the
+       register whose arrival the port budgets count from
+   * - pair stage to fetch unit
+     - 513
+     - the gated pair-stage registers (one clock gate for each side) and
+       the fetch unit's ungated registers on different branches of the
+       tree, parting near its root
+   * - pair stage to pair stage
+     - 231
+     - ``pair_data`` to ``return_res_sum`` of pair 3's right side: launch on
+       the gated branch at 707 ps, capture on an ungated leaf at 874 ps
+   * - fetch unit to pair stage
+     - 208
+     - the same two branches the other way
+   * - all others
+     - 300
+     -
+
+A first attempt kept the builder's tree and added delay buffers in front of
+each early clock gate, ungated leaf net and tile pin to bring them to the
+median register arrival at SS (scratch, not kept). It made hold worse:
+2,215 failing endpoints, worst -103.3 ps, and setup went from -2.5 to
+-61.6 ps. Balancing leaf by leaf at SS split registers of one unit that the
+builder had kept together, and the fast corner did not follow (350 new
+misses between registers of one fetch unit).
+
+The trunk
+---------
+
+The top's own buffers now carry the clock from the port to one tap in each
+fetch strip and five taps in the hub: from a root buffer at the hub's lower
+left corner to a hub node in the hub strip, up the vertical leg through the
+channels under pairs 1 and 2 (x 132 um, between the two coded buffer
+columns) and east over the spine channel to the fourth pair. Every sink goes
+to its nearest tap, so registers near each other share the most of the
+tree. A tap drives its tile's clock pin and, behind the strip's own delay
+for the tile's insertion, its clock gate and an ungated subtree. The tree
+builder builds only the subtrees below the taps and behind the clock gates
+(``-clk_nets``). Delay buffers then balance, at SS, each tap's groups to
+each other, each strip's registers to its tile pin plus the tile's clock
+insertion from its view (223.1 ps at SS, the mean of the early and late
+clock tree paths of a rising edge), the hub's taps to each other, and the
+taps to the latest.
+
+A scratch run of this design with the SRAM branches chosen as before (110
+to 160 ps ahead of the mean register clock at FF) moved the misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Startpoint to endpoint
+     - Builder's tree
+     - Trunk, first SRAM branches
+   * - pair stage to fetch unit
+     - 513
+     - 15
+   * - pair stage to pair stage
+     - 231
+     - 14
+   * - fetch unit to pair stage
+     - 208
+     - 5
+   * - input ports to ingress
+     - 541
+     - 539
+   * - within a fetch unit
+     - 10
+     - 1,343
+   * - setup WNS
+     - -2.5 ps
+     - -105.8 ps
+
+The new misses within the fetch units were all out of the coded buffer.
+The SRAM's view is typical only, so its clock-to-output (196 ps early) is
+the same at every corner, while the registers' clock, now mostly buffers,
+is 1.75 times later at SS than at FF: a branch 110 ps ahead at FF was 284 ps
+ahead at SS, which failed hold out of the SRAM at SS and setup into it
+(-105.8 ps, ``pair_write`` to the address of fetch unit 5's SRAM). The
+branches are now chosen at SS, on a tree net whose driver switches 150 to
+200 ps before the mean register clock.
+
+Two corrections came from the first runs of the stage: a net named as its
+driving instance made the parasitics' node names (``clock_trunk_hub:14``)
+read as that instance's pins, so the trunk nets lost their parasitics in the
+repair stage (now every trunk net is named after its driver with ``_net``
+added); and a trunk point's name was given to its net.
+
+Clock tree stage
+----------------
+
+``make top-cts``. Register clock arrivals by group after balancing, on the
+stage's own estimate (clock nets on M5), ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - SS median
+     - FF median
+   * - Pair stages, 8 gated sides
+     - 676 to 696
+     - 376 to 391
+   * - Fetch strips, 8 ungated subtrees
+     - 673 to 699
+     - 369 to 397
+   * - Hub taps
+     - 657 to 675
+     - 360 to 378
+   * - Leg and root clock gates
+     - 659 to 676
+     - 353 to 377
+   * - Tile clock pins
+     - 445 to 482
+     - 259 to 274
+
+The tile pins plus the tile's insertion (223.1 ps at SS, 137.0 at FF)
+give 668 to 705 ps at SS and 396 to 411 ps at FF. The tree has 73 delay
+buffers; the cfg_clk root got 13 buffers to meet core_clk's mean at FF
+(390.0 against 384.3 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at the tree stage
+     - Builder's tree (flow of ``top-final-4``)
+     - This run
+   * - Register arrivals at SS, min to max, before hold repair
+     - 725 to 850 ps (scratch rerun)
+     - 614 to 714 ps
+   * - Endpoints failing hold before the stage's repair
+     - 1,793 (scratch rerun)
+     - 1,153
+   * - Hold buffers the stage's repair added (its log)
+     - 2,915
+     - 1,524
+   * - Hold cells (``hold*``) in the database, all
+     - 3,700 (``top-final-4``'s tree stage, read from its scratch route)
+     - 1,087
+   * - of which in the eight fetch strips
+     - 200 to 347 a strip
+     - 15 to 43 a strip
+   * - of which in the spine channel (input ports)
+     - 1,113
+     - 547
+   * - Slack after the stage's repair, setup and hold
+     - not recorded
+     - +15.9, +5.4 ps
+
+The first trunk fed the hub node's five branches from one net. The
+repair stage's first global route took that net (81 fF) to pair 0's right
+tap through 5.6 kohm of wire, about three times the straight length, so
+that strip was clocked 185 ps after the leg registers that feed it at FF,
+and 1,091 endpoints failed hold on the route's parasitics, 1,012 of them
+from the vertical leg to the pair stages (worst -109.7 ps). That repair was
+stopped. Each trunk point and tap now has a driver of its own at its parent,
+so every long clock wire has two pins. The tree's latency rose by one
+buffer a hop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trunk, one net a node
+     - Trunk, one driver a branch
+   * - Register medians by group at SS (stage's estimate)
+     - 657 to 699 ps
+     - 738 to 762 ps
+   * - Register medians by group at FF (stage's estimate)
+     - 353 to 397 ps
+     - 402 to 433 ps
+   * - Delay buffers in the tree
+     - 73
+     - 80
+   * - Endpoints failing hold before the stage's repair
+     - 1,153
+     - 1,011
+   * - Hold buffers the stage's repair added (its log)
+     - 1,524
+     - 400
+   * - Hold cells (``hold*``) in the database
+     - 1,087
+     - 1,191, 642 of them in the spine channel
+   * - First global route: gcell edges over capacity
+     - 730
+     - 728
+   * - First global route: setup, hold
+     - -148.7, -109.7 ps
+     - -280.6 ps (one endpoint), -37.0 ps
+   * - Register arrivals at SS on the first route (min, median, max)
+     - not read
+     - 728, 778, 832 ps
+
+The flow's tree database is that of the second design: it was written by a
+copy of ``flow/te_top/cts.tcl`` that differed only in its output folder,
+copied in, and its stamp refreshed (the stage repeats exactly; two runs of
+the first design gave the same figures).
+
+Repair stage and route
+----------------------
+
+``make top-route`` (repair stage, then the route stage), 12 threads. On the
+first global route's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top-final-4``
+     - This run
+   * - Setup before repair
+     - -329.9 ps
+     - -280.6 ps (one endpoint: ``u_cfg/start_request`` to
+       ``u_ingress/noc_in_ready``, across the hub unbuffered)
+   * - Hold before repair
+     - -110.2 ps, 1,461 endpoints
+     - -37.0 ps, 188 endpoints
+   * - Slew violations found
+     - 502
+     - 511
+   * - Buffers and resized cells
+     - 564 buffers, 229 resized
+     - 627 buffers in 422 nets, 241 resized
+   * - Hold cells added
+     - 2,586
+     - 45 (``hold*`` cells 1,191 before, 1,236 after)
+   * - After repair: setup, hold
+     - +13.6, +5.0 ps
+     - +10.5, -1.7 ps (RSZ-0064: not every hold check within the 5 ps
+       margin)
+
+Legalisation moved cells 0.2 um on average and 52.4 um at most. The route
+stage then routed the repaired placement afresh:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, route after repair
+     - ``top-final-4``
+     - This run
+   * - Gcell edges over capacity
+     - 11,567
+     - 721 (M3 299, M5 225, M7 121, M6 65)
+   * - Setup WNS, TNS at SS
+     - -576.3 ps, -22,229 ps
+     - -6.8 ps, -6.8 ps (one endpoint)
+   * - Worst hold
+     - -79.5 ps
+     - -9.7 ps
+   * - Slew violations (320 ps at SS)
+     - not read
+     - 76, worst 495 ps at ``leg_repeater24416/A``
+   * - ``core_clk`` register arrivals at SS (min, median, max)
+     - 779, 850, 953 ps
+     - 727, 780, 831 ps
+
+Overflow markers of the congestion report by 25 um square (lower left
+corner, um; V and H for the direction), first route and route after repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Square
+     - First route
+     - Route after repair
+   * - (150, 175) V, pair 0's right strip
+     - 253
+     - 256
+   * - (75, 175) V, pair 0's left strip
+     - 250
+     - 240
+   * - (175, 175) V
+     - 45
+     - 46
+   * - (75, 175) H and (150, 175) H
+     - 17 and 1
+     - 27 and 21
+   * - All markers in the band y 175 to 200 um
+     - 586
+     - 600
+   * - All markers
+     - 611
+     - 609
+
+The hold repair no longer adds cells to pair 0's strips, so the route after
+repair overflows where the first route did and by as much: 30 to 50 um above
+the strips' foot, where the pair stage's ``spine_data`` nets (5,255 of the
+markers' net names) rise from the hub strip and cross the band in which the
+strip's nets to the tile and to the coded buffer overlap. The scratch
+detailed route of ``top-final-4``'s first global route, with the same
+overflow in the same place, converged to 57 violations. This route meets the
+condition for a detailed route: a few hundred edges one or two tracks over,
+in one place whose cause is stated, and setup within 7 ps on global-route
+parasitics.
+
+Detailed route
+--------------
+
+``make top-detail`` (16 rounds, 12 threads) was started on the route after
+repair at 07:26 UTC and stopped, unfinished, when the session ended, so
+there is no routed database, fill, GDS or sign-off run of this layout. Its
+log gave, by round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Scratch route of ``top-final-4``'s first global route
+     - This run, route after repair
+   * - 0
+     - 20,422
+     - 20,321
+   * - 1
+     - 5,338
+     - 5,407
+   * - 2
+     - 4,937
+     - not finished when stopped (started 08:34 UTC)
+   * - 16
+     - 57
+     - not reached
+
+Rounds 0 and 1 took 68 minutes, against the scratch route's figures within
+2%, which converged to 57 violations; that this route converges as well is
+likely from those figures but was not seen.
+
+Still open
+----------
+
+Every sign-off miss of ``top-final-3`` stays open until this layout is
+routed, extracted and signed off: routing, DRC, LVS, slack, electrical
+limits and clocks, and flat timing. The 76 slew violations and the last
+picoseconds of setup and hold on the route after repair are for the ECO
+stage on the routed database. The clock tree is balanced at SS on the
+stage's wire estimate; at FF its group medians spread over 31 ps, since
+the trunk's wires do not scale with the corner as its buffers do.
+
+Pictures
+--------
+
+.. image:: te_top_place_5.png
+   :width: 400
+   :alt: te_top placed after the repair stage
+
+.. image:: te_top_route_5_congestion.png
+   :width: 400
+   :alt: congestion of the route after the repair stage
+
+The placement after the repair stage, with the hub units, the spine and
+the fetch units highlighted, and the congestion map of the route after it,
+both from ``make top-congestion``.
