@@ -345,14 +345,24 @@ log gave, by round:
      - 5,407
    * - 2
      - 4,937
-     - not finished when stopped (started 08:34 UTC)
+     - 5,223
+   * - 3
+     - 563
+     - 762
+   * - 4
+     - 258
+     - 432
+   * - 8
+     - 127
+     - not reached
    * - 16
      - 57
      - not reached
 
-Rounds 0 and 1 took 68 minutes, against the scratch route's figures within
-2%, which converged to 57 violations; that this route converges as well is
-likely from those figures but was not seen.
+Rounds 0 to 4 took 83 minutes; round 5 was running when the route was
+stopped at 08:50 UTC. The counts follow the scratch route, which converged
+to 57 violations, within a factor of two from round 3; that this route
+converges as far was not seen.
 
 Still open
 ----------
