@@ -27,6 +27,21 @@ proc eco_summary {stage} {
     [expr {[sta::worst_slack_cmd min] / 1e-12}] [expr {[sta::total_negative_slack_cmd min] / 1e-12}] $slews]
 }
 eco_summary before
+# The sign-off command limits the clock pins' slew (60 ps at TT on ASAP7);
+# the ECO session has SS and FF loaded, so the worst of both is shown.
+proc eco_clock_pin_slew {} {
+  set worst 0.0
+  set where ""
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+      set where [get_full_name $pin]
+    }
+  }
+  puts [format "eco: worst register clock-pin slew %.1f ps at %s" $worst $where]
+}
+eco_clock_pin_slew
 report_clock_spread core_clk
 report_clock_spread cfg_clk
 
@@ -40,6 +55,9 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# port registers' clock arrivals (eco_port_skew.tcl)
+source flow/te_top/eco_port_skew.tcl
+
 # long clock nets
 # A clock net whose sinks see more than 300 ps of slew at SS, near the
 # library's 320 ps limit, is split: the
@@ -48,7 +66,14 @@ global_route -start_incremental
 # net of the register tree drove 14 leaf buffers in a fetch strip over up to
 # 139 um, with 480 ps of slew at their inputs, and its 150 registers were
 # clocked up to 200 ps after the median.
+# The sign-off command also limits the slew at clock pins (registers, clock
+# gates, macros) to 60 ps at TT. A buffer's output slew at SS is 1.46 times
+# that at TT in the kit's BUFx12 tables, and a wire's is the same at both, so
+# a net whose clock pins see more than 80 ps at SS is split as well. On the
+# clock tree stage's wire estimate one such net was left, the cfg_clk net of
+# u_reset/cfg_port_rst_n, whose BUFx16f drove a register 149 um away (172 ps).
 set clock_slew_limit 300.0
+set clock_pin_slew_limit 80.0
 set db [ord::get_db]
 set split 0
 foreach net [$block getNets] {
@@ -66,13 +91,17 @@ foreach net [$block getNets] {
   set driver_master [[$driver getInst] getMaster]
   if {![string match BUF* [$driver_master getName]]} continue
   set worst 0.0
+  set worst_pin 0.0
   foreach iterm $sinks {
     set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
-    if {$slew ne "" && $slew > $worst} {
-      set worst $slew
+    if {$slew eq ""} continue
+    set worst [expr {max($worst, $slew)}]
+    set sink_master [[$iterm getInst] getMaster]
+    if {![regexp {^(BUF|INV|HB)} [$sink_master getName]] || [$sink_master isBlock]} {
+      set worst_pin [expr {max($worst_pin, $slew)}]
     }
   }
-  if {$worst <= $clock_slew_limit} continue
+  if {$worst <= $clock_slew_limit && $worst_pin <= $clock_pin_slew_limit} continue
   lassign [$driver getAvgXY] ok x0 y0
   set ranked {}
   foreach iterm $sinks {
@@ -99,8 +128,8 @@ foreach net [$block getNets] {
   [$buffer findITerm Y] connect $new_net
   $buffer setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
   $buffer setPlacementStatus PLACED
-  puts [format "eco: clock net %s split, %d of %d sinks behind %s, worst sink slew %.1f ps" \
-    [$net getName] [llength $far] [llength $sinks] $name $worst]
+  puts [format "eco: clock net %s split, %d of %d sinks behind %s, worst sink slew %.1f ps, at clock pins %.1f ps" \
+    [$net getName] [llength $far] [llength $sinks] $name $worst $worst_pin]
   incr split
 }
 puts "eco: $split clock nets split"
@@ -113,6 +142,7 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 repair_timing -hold -hold_margin 4 -allow_setup_violations -repair_tns 100
 set_dont_use $dont_use
 eco_summary repaired
+eco_clock_pin_slew
 
 # New and resized cells are legalised with every other cell locked, so
 # that only their own nets are rerouted. Where they find no site (with 3,256
@@ -172,6 +202,9 @@ foreach inst $changed {
       dict set nets [$net getName] $net
     }
   }
+}
+foreach net $eco_port_skew_nets {
+  dict set nets [$net getName] $net
 }
 set wires 0
 dict for {name net} $nets {
