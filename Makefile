@@ -254,7 +254,7 @@ $(TOP)/detail.odb: $(TOP)/detail.stamp
 
 # timing and slew repair on the extracted route, then an incremental route
 $(TOP)/eco.stamp: $(TOP)/detail.odb $(TILE_VIEWS) FORCE
-	$(call stamp,$(TOP)/detail.odb $(TILE_VIEWS) flow/te_top/eco_extract.tcl flow/te_top/eco.tcl flow/te_top/eco_port_skew.tcl $(ROUTE_SCRIPTS) $(KIT) $(TOP_FLOW))
+	$(call stamp,$(TOP)/detail.odb $(TILE_VIEWS) flow/te_top/eco_extract.tcl flow/te_top/eco.tcl flow/te_top/eco_port_skew.tcl flow/te_top/eco_stripe_ends.tcl $(ROUTE_SCRIPTS) $(KIT) $(TOP_FLOW))
 
 $(TOP)/eco.odb: THREADS := $(TOP_ROUTE_THREADS)
 $(TOP)/eco.odb: $(TOP)/eco.stamp

@@ -57,6 +57,8 @@ global_route -start_incremental
 
 # port registers' clock arrivals (eco_port_skew.tcl)
 source flow/te_top/eco_port_skew.tcl
+# power stripe ends at the tiles' pin edges (eco_stripe_ends.tcl)
+source flow/te_top/eco_stripe_ends.tcl
 
 # long clock nets
 # A clock net whose sinks see more than 300 ps of slew at SS, near the
@@ -203,7 +205,7 @@ foreach inst $changed {
     }
   }
 }
-foreach net $eco_port_skew_nets {
+foreach net [concat $eco_port_skew_nets $eco_stripe_nets] {
   dict set nets [$net getName] $net
 }
 set wires 0
