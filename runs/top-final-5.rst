@@ -327,9 +327,10 @@ Detailed route
 --------------
 
 ``make top-detail`` (16 rounds, 12 threads) was started on the route after
-repair at 07:26 UTC and stopped, unfinished, when the session ended, so
-there is no routed database, fill, GDS or sign-off run of this layout. Its
-log gave, by round:
+repair at 07:26 UTC and stopped, unfinished, after its round 4 when the
+session ended. It was run again from the same database (09:16 to 11:05
+UTC, 1 h 43 min of routing), with the same counts for the rounds they share.
+Violations after each round, from ``build/te_top/logs/detail.log``:
 
 .. list-table::
    :header-rows: 1
@@ -337,32 +338,115 @@ log gave, by round:
    * - Round
      - Scratch route of ``top-final-4``'s first global route
      - This run, route after repair
+     - Minutes
    * - 0
      - 20,422
      - 20,321
+     - 24
    * - 1
      - 5,338
      - 5,407
+     - 28
    * - 2
      - 4,937
      - 5,223
+     - 10
    * - 3
      - 563
      - 762
+     - 7
    * - 4
      - 258
      - 432
+     - 4
+   * - 5 to 8
+     -
+     - 277, 154, 132, 131
+     - 12
    * - 8
      - 127
-     - not reached
+     - 131
+     -
+   * - 9 to 15
+     -
+     - 130, 110, 80, 79, 77, 77, 77
+     - 12
    * - 16
      - 57
-     - not reached
+     - 55
+     - 6
 
-Rounds 0 to 4 took 83 minutes; round 5 was running when the route was
-stopped at 08:50 UTC. The counts follow the scratch route, which converged
-to 57 violations, within a factor of two from round 3; that this route
-converges as far was not seen.
+Of the 55 markers left (``build/te_top/reports/route_drc.rpt``: 41 metal
+spacing, 10 end-of-line spacing, 4 shorts), 52 lie on tile 6's pin edge at
+x 349.38 to 349.62 um, one group at each VDD M6 stripe from y 1.8 to
+82.8 um, between ``spine_data`` or ``cw_weight`` nets, the tile's pins and
+VDD; three lie in pair 0's left strip (x 98.6 um, y 191 to 198 um) between
+two ``spine_data`` nets.
+
+The stripes explain the 52. The top's M6 stripes stop where a tile begins,
+but at tile 6's pin edge the VDD stripes begin 0.104 um from the tile (at
+x 349.484 um), where their via to an M7 strap that straddles the tile's
+edge (x 349.08 to 349.62 um) stands, while at the pin edges of the mirrored
+tiles 1, 3 and 5 they end 0.404 um short of the tile, and those edges routed
+clean (a scratch probe of the stripes, ``build/scratch/s12/stripes2.tcl``,
+on this database). The tile's M4 to M6 pins along the edge can be reached
+there only past a stripe end. The ECO stage now moves such ends back to
+0.404 um, with their vias, and takes up the nets on the tile pins beside
+them (``flow/te_top/eco_stripe_ends.tcl``: 16 ends and vias, 168 nets). At
+the cause, the floorplan's grid should keep that distance itself; that
+changes every later stage and waits for the next full run.
+
+ECO stage
+---------
+
+The ECO stage (``make TOP_ECO=1 top-final``) read the detailed route with
+its own extraction. Its log (``build/te_top/logs/eco.log``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After repair
+   * - Setup, SS (worst, total)
+     - -62.1 ps, -440.8 ps
+     - +4.8 ps, 0
+   * - Hold, worst over SS and FF (worst, total)
+     - -19.7 ps, -321.4 ps
+     - +4.2 ps, 0
+   * - Slew violations
+     - 143
+     - 23
+   * - Worst register or macro clock-pin slew, SS
+     - 107.9 ps (``u_reset/cfg_port_rst_n``)
+     - 81.9 ps (an activation bank's SRAM)
+   * - ``core_clk`` port registers (685), arrival at SS
+     - 692.8 to 751.0 ps, mean 705.7 (+45.3 ps)
+     - 692.8 to 735.1 ps, mean 700.2 (+34.9 ps)
+   * - ``cfg_clk`` port registers (90), arrival at SS
+     - 678.6 to 725.6 ps, mean 703.4
+     - unchanged
+
+Register arrivals on the routed layout at SS: ``core_clk`` 11,153
+registers from 629.6 to 768.0 ps, median 733.0 (727 to 831 ps on the
+global route's parasitics before the detailed route).
+
+The port registers: the sign-off command wants each register on a port
+path within 5% of the period (44.6 ps) of their mean at every corner. The
+drain's result registers hang four buffers below the ``hub_east`` tap and
+came up to 45.3 ps after the mean here (54.8 ps on the clock tree stage's
+estimate). The ECO stage moves the leaf buffer of each port register more
+than 30 ps late one level up its subtree (``flow/te_top/eco_port_skew.tcl``,
+38 leaves here), before the repair, which then sees the new clock.
+
+The clock split: the sign-off command limits clock-pin slew to 60 ps at TT;
+a buffer's output slew at SS is 1.46 times that at TT in the kit's BUFx12
+tables, so the stage splits a clock net whose clock pins see more than 80 ps
+at SS. One net was split, the ``cfg_clk`` net whose BUFx16f drove
+``u_reset/cfg_port_rst_n`` 149 um away.
+
+339 cells were new, resized or moved, none of them by legalisation, and the
+wires of 552 nets were taken up for the incremental route.
 
 Still open
 ----------

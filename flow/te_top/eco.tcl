@@ -221,5 +221,60 @@ global_route -end_incremental
 check_placement -verbose
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
-detailed_route -droute_end_iter 64 -output_drc build/te_top/reports/eco_drc.rpt -verbose 1
+
+# The router can stop before its first round with DRT-1231 (a pin without
+# an access point) on a cell that the repair did not touch: on the routed
+# database of run top-final-5 the SE pin of a pair register
+# (u_spine/g_pair[2].g_side[0].u_pair/pair_data[139]). Each attempt's
+# messages go to a log of their own, read back here: the wires of every net
+# on the named cell and on the cells within 1 um of it are taken up, and the
+# route is tried again, at most four times.
+set route_log build/te_top/logs/eco_route.log
+for {set attempt 1} {1} {incr attempt} {
+  utl::redirectFileBegin $route_log.$attempt
+  set failed [catch {
+    detailed_route -droute_end_iter 64 -output_drc build/te_top/reports/eco_drc.rpt -verbose 1
+  } message]
+  utl::redirectFileEnd
+  set log [open $route_log.$attempt]
+  set text [read $log]
+  close $log
+  puts [join [lrange [split [string trimright $text] "\n"] end-39 end] "\n"]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$attempt >= 4 || [llength $pins] == 0} {
+    error "eco: detailed route failed ($message), see $route_log.$attempt"
+  }
+  set taken 0
+  foreach {match pin_name} $pins {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      error "eco: pin $pin_name from the router's message not found"
+    }
+    set box [$iterm getInst]
+    set box [$box getBBox]
+    set x1 [expr {[$box xMin] - 1000}]
+    set y1 [expr {[$box yMin] - 1000}]
+    set x2 [expr {[$box xMax] + 1000}]
+    set y2 [expr {[$box yMax] + 1000}]
+    foreach inst [$block getInsts] {
+      set b [$inst getBBox]
+      if {[$b xMax] < $x1 || [$b xMin] > $x2 || [$b yMax] < $y1 || [$b yMin] > $y2} continue
+      if {[[$inst getMaster] isBlock]} continue
+      foreach other [$inst getITerms] {
+        set net [$other getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr taken
+        }
+      }
+    }
+    puts "eco: route attempt $attempt stopped on DRT-1231 at $pin_name"
+  }
+  puts "eco: wires of $taken nets on and beside those cells taken up"
+}
 write_db build/te_top/eco.odb
