@@ -448,6 +448,28 @@ at SS. One net was split, the ``cfg_clk`` net whose BUFx16f drove
 339 cells were new, resized or moved, none of them by legalisation, and the
 wires of 552 nets were taken up for the incremental route.
 
+The ECO's detailed route did not finish. Its first attempt stopped before
+round 0 with DRT-1231 on the SE pin of
+``u_spine/g_pair[2].g_side[0].u_pair/pair_data[139]``, a register that the
+repair did not touch; the stage now takes up the wires on that cell and its
+neighbours and tries again, and the second attempt (78 more nets) passed
+the router's set-up. Its round 0 works over the whole die, not only the
+taken-up nets: it reached 70% with 4,245 violations 12 minutes in
+(11:58 UTC), and then stood there for over an hour with one worker in its
+set-up (``FlexDRWorker::initMazeCost_fixedObj`` on the main thread, read
+by gdb at 12:41 UTC) and the other eleven threads idle, until it stopped
+with DRT-1231 again, about 13:20 UTC, on the SI pin of
+``u_spine/g_pair[3].g_side[1].u_pair/pair_data[146]``, another pair
+register that the repair did not touch. The third attempt was stopped in
+its set-up at 13:26 UTC: at well over an hour an attempt, with a new pin
+each time, the route was not converging. Both pins are scan pins of pair
+registers in the crowded strips, where the new cells were legalised into
+the gaps beside untouched cells; whether a new neighbour takes the pins'
+only access points is the next thing to read, on a database written before
+the ECO's route. No ECO database was written, so the sign-off run below is
+of the detailed route as it is, filled and streamed
+(``make TOP_ECO=0 top-final``).
+
 Still open
 ----------
 

@@ -219,6 +219,8 @@ dict for {name net} $nets {
 puts "eco: wires of $wires nets taken up for rerouting"
 global_route -end_incremental
 check_placement -verbose
+# the placed and globally routed ECO, kept for reading the router's stops
+write_db build/te_top/eco_placed.odb
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
