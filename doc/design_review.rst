@@ -190,9 +190,12 @@ here.
        ``top-final-5``). A first trunk that fed five branches from one net
        lost its balance in the global route (a 5.6 kohm detour, 185 ps of
        skew at FF) and was replaced
-     - Clock and slack checks of the top's sign-off run, not yet run on
-       this tree (open in ``signoff/pending``); the tree stage's and repair
-       stage's logs
+     - Clock and slack checks of the top's sign-off run on the routed,
+       extracted layout (run ``top-final-5``): hold -17.8 ps at SS and
+       -19.7 ps at FF at 58 endpoints, against -113.4 and -97.8 ps at 905
+       (run ``top-final-3``); setup -62.1 ps. Port skew still fails, now on
+       the early side (``u_root``'s registers, 93.2 ps at SS), and one
+       ``cfg_clk`` pin's slew (103.6 ps at TT); open in ``signoff/pending``
    * - G
      - Repair ran at the clock tree stage only, so the leg's and the returns'
        long nets were never buffered on their routed lengths. 994 pins
@@ -205,8 +208,10 @@ here.
        ``top-final-4``), and 511 with 627 buffers on the designed clock
        trunk, leaving none; the route after it has 76 on global-route
        parasitics, worst 495 ps (run ``top-final-5``), for the ECO stage
-     - Electrical check of the top's sign-off run, not yet run on a layout
-       repaired this way
+     - Electrical check of the top's sign-off run (run ``top-final-5``):
+       143 pins over the limit at SS, worst 522 ps, against 994 at 925 ps.
+       The ECO stage's repair on the extracted route leaves 23 by its own
+       count, but its route has not finished; open in ``signoff/pending``
    * - H
      - Four fifths of the 2,441 router violations lay at the top of pair 2's
        left fetch strip (run ``top-final-3``). The pair stages' registers,
@@ -223,8 +228,9 @@ here.
        route after hold repair keeps that figure: 721 gcell edges, against
        11,567 (run ``top-final-5``)
      - Global-route congestion report of the top (``make top-route``), run
-       ``top-final-4``. Routing, DRC and LVS of the top's sign-off run stay
-       open
+       ``top-final-4``. In run ``top-final-5`` the detailed route converged
+       to 55 violations, none at the top of pair 2 and 3 in pair 0's strip;
+       the rest is item K. LVS has 2 shorts (100 before)
    * - I
      - The drop analysis counts each tile copy with the 7.219 mW of the
        tile's own sign-off run, an average over a run in which the tiles are
@@ -250,3 +256,19 @@ here.
        ``top-final-4``)
      - The top's read-back of its own views (``make handoff``) and flat
        timing with every tile copy's parasitics (``make flat-timing``)
+   * - K
+     - The top's M6 stripes stop where a tile begins, but at tile 6's pin
+       edge the VDD stripes begin 0.104 um from the tile, at their via to
+       an M7 strap that straddles the edge, while at the mirrored tiles'
+       pin edges they end 0.404 um short. 52 of the detailed route's 55
+       violations, all 24 DRC markers and one of the two LVS shorts lie
+       there, one group at each stripe (run ``top-final-5``)
+     - Serious
+     - The ECO stage pulls every stripe end nearer than 0.404 um to a
+       tile's side back to that distance, with its via, and takes up the
+       nets on the tile pins beside it (``flow/te_top/eco_stripe_ends.tcl``;
+       16 ends at tile 6). Not yet on a routed layout, since the ECO's
+       route has not finished; the floorplan's grid should keep the
+       distance itself when the top is built again
+     - Routing, DRC and LVS of the top's sign-off run (open in
+       ``signoff/pending``)

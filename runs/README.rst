@@ -231,14 +231,15 @@ standard-cell area.
      - 94,749 with the macros
      - `top-final-4.rst <top-final-4.rst>`_
    * - ``top-final-5``
-     - 42de75a and bd9be3d, tile views of 41dbd94
-     - designed core_clk trunk, repair, route after repair; detailed
-       route started, stopped unfinished
-     - +10.5 after repair on the first route, -6.8 on the route after it
-     - -6.8 on the route after repair
-     - -1.7 after repair, -9.7 on the route after it
+     - 42de75a and bd9be3d, tile views of 41dbd94; ECO stage of 4348f20
+     - designed core_clk trunk, repair, route after repair, detailed route
+       (55 violations), fill, GDS, complete sign-off run; ECO repaired,
+       its route not finished
+     - -62.1 extracted (+4.8 after the ECO's repair, not routed)
+     - -440.8 extracted
+     - -19.7 at FF extracted (+4.2 after the ECO's repair, not routed)
      - 728 (first route), 721 (route after repair)
-     - not run
+     - 24 markers in 3 rules, 2 LVS shorts
      - 94,258 with the macros
      - `top-final-5.rst <top-final-5.rst>`_
    * - ``function-1``

@@ -470,19 +470,114 @@ the ECO's route. No ECO database was written, so the sign-off run below is
 of the detailed route as it is, filled and streamed
 (``make TOP_ECO=0 top-final``).
 
+Sign-off run
+------------
+
+``make TOP_ECO=0 top-final`` filled the detailed route (1,477,708 fillers)
+and streamed it, and ``signoff run signoff/te_top.toml -j 12 --record``
+judged it (12:54 to 14:42 UTC): ``SIGNOFF FAIL``, 23 checks passed,
+routing, DRC, LVS, slack, clocks and electrical open. The command's lines,
+by check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - This run
+     - ``top-final-3``
+   * - size, design, bench, structure, coverage, equiv, gatesim, rtl,
+       mutants, crossings, grid, placement, power, parasitics, corners,
+       exceptions, constrained, sdc, macros
+     - pass
+     - (several failed on stale pending rows, since removed)
+   * - lvs
+     - 2 shorts: VDD to ``spine_data[3315]`` and ``spine_data[3577]`` at
+       tile 6's pin edge, ``spine_data[112]`` to ``spine_data[36]`` in
+       pair 0's left strip
+     - 100 shorts, VDD to VSS among them
+   * - drc
+     - 24 markers in 3 rules (M6.AUX.3 4, M6.S.1 8, M6.S.2 12), all at
+       tile 6's pin edge, x 349.48 to 349.57 um, on the windows drawn
+     - 450 in 11 rules
+   * - electrical
+     - 143 pins over 320 ps at SS, 24 at TT, 14 at FF; worst 522 ps at
+       ``leg_repeater21833/A``
+     - 994 at SS, worst 925 ps
+   * - slack
+     - setup -62.1 ps at SS (16 endpoints, 440.8 ps in all); hold
+       -17.8 ps at SS (15), -17.4 ps at TT (19), -19.7 ps at FF (58);
+       both modes alike
+     - setup -105.8 ps, hold -113.4 ps at SS, -97.8 ps at FF (905)
+   * - clocks
+     - port skew 93.2 ps at SS, 68.4 ps at TT, 53.3 ps at FF (at most
+       44.6 ps), at ``u_spine/u_root/root_data[256]``, 591 ps against a
+       mean of 684 ps at SS, 3 of 691 port registers; clock-pin slew
+       103.6 ps at TT at ``u_reset/cfg_port_rst_n``, 1 of 11,481 pins
+     - port skew 69.7 ps, clock-pin slew 177.7 ps at 3 pins
+   * - routing
+     - 55 rule violations (4 of 14 items pass): 51 at tile 6's pin edge,
+       between its pins, VDD and ``spine_data``, ``cw_weight``, ``cw_zero``
+       or ``res_sum`` nets, and 4 at pair 0's left coded buffer, the
+       router's own 55
+     - 2,433 violations and 737 shorts
+   * - ir
+     - pass: 2.17% on VDD, 2.15% on VSS (at most 2.5%), each tile at its
+       own run's 7.219 mW; power 197.7 mW
+     - pass: 2.22% and 2.15%
+   * - record
+     - 20 figures written to ``runs/signoff.csv``; the check failed only on
+       its own pending row, which is now removed
+     - no row
+
+The setup and hold figures equal the ECO stage's own "before" figures on
+its extraction to the tenth of a picosecond (-62.1 and -19.7 ps), and its
+143 slew violations match too, so the ECO stage's repair (setup +4.8 ps,
+hold +4.2 ps, 23 slew violations) is a fair forecast of the layout it
+would give once routed.
+
+Causes read from these lines:
+
+* DRC, LVS and routing: tile 6's VDD stripe ends (above); the ECO stage
+  pulls them back, and the floorplan should do so once the top is built
+  again.
+* Clock-pin slew: one ``cfg_clk`` net, split by the ECO stage.
+* Port skew: now on the early side. ``root_data[256]`` is clocked through
+  the root stage's clock gate with the banks' read data, about 93 ps before
+  the mean; its D comes from an activation bank's SRAM and its SI from a
+  buffer. Why the command counts it as a register on a port path was not
+  read yet, and the ECO stage moves only late port registers.
+
+Own checks on the final database: ``make layout-figures-top`` passes (SLVT
+14.4%, widest channel 12.00 um, pins on their edges); ``make
+scan-shift-top`` passes (20 chains of 328 to 3,718 flops, 42,529 in all,
+3,974 shift cycles); ``make flat-timing`` fails at SS with
+setup -62.1 ps and hold -17.8 ps, as the top's own timing does, and at
+FF with hold -18.0 ps (setup +195.2 ps).
+
 Still open
 ----------
 
-Every sign-off miss of ``top-final-3`` stays open until this layout is
-routed, extracted and signed off: routing, DRC, LVS, slack, electrical
-limits and clocks, and flat timing. The 76 slew violations and the last
-picoseconds of setup and hold on the route after repair are for the ECO
-stage on the routed database. The clock tree is balanced at SS on the
-stage's wire estimate; at FF its group medians spread over 31 ps, since
-the trunk's wires do not scale with the corner as its buffers do.
+The ECO stage's route: on a routed top, its detailed route works over the
+whole die from round 0 and stopped twice with DRT-1231 on scan pins of
+pair registers that the repair did not touch. Next: read the pins' access
+on ``build/te_top/eco_placed.odb``, which the stage now writes, and, as in
+the detailed route stage, let the ECO reroute every net from the
+incremental guides (about 1 h 45 min at 12 threads) rather than patch the
+routed database. Then the early port registers in ``u_root``, the 23 slew
+violations that the ECO's repair leaves, and the stripe ends in the
+floorplan. The clock tree is balanced at SS; at FF its group medians
+spread over 31 ps, since the trunk's wires do not scale with the corner as
+its buffers do.
 
 Pictures
 --------
+
+.. image:: te_top_final_5.png
+   :width: 400
+   :alt: te_top after the detailed route, filled
+
+The top after its detailed route and fill, from ``make pictures``' script
+on ``build/te_top/final/final.odb``.
 
 .. image:: te_top_place_5.png
    :width: 400
