@@ -252,7 +252,8 @@ $(TOP)/detail.stamp: $(TOP)/route.odb FORCE
 $(TOP)/detail.odb: $(TOP)/detail.stamp
 	$(OPENROAD) flow/te_top/detail.tcl 2>&1 | tee $(TOP)/logs/detail.log
 
-# timing and slew repair on the extracted route, then an incremental route
+# timing, slew and clock repair on the extracted route, then a new detailed
+# route of every net from the guides
 $(TOP)/eco.stamp: $(TOP)/detail.odb $(TILE_VIEWS) FORCE
 	$(call stamp,$(TOP)/detail.odb $(TILE_VIEWS) flow/te_top/eco_extract.tcl flow/te_top/eco.tcl flow/te_top/eco_port_skew.tcl flow/te_top/eco_stripe_ends.tcl $(ROUTE_SCRIPTS) $(KIT) $(TOP_FLOW))
 
@@ -261,11 +262,12 @@ $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(OPENROAD) flow/te_top/eco_extract.tcl 2>&1 | tee $(TOP)/logs/eco_extract.log
 	$(OPENROAD) flow/te_top/eco.tcl 2>&1 | tee $(TOP)/logs/eco.log
 
-# TOP_ECO=1 puts the ECO stage between the detailed route and fill. Tried
-# on the routed database of run top-final-3 (2,441 router violations), it
-# added 2,135 cells and its incremental global route of 6,670 nets had not
-# ended after 101 minutes, so by default the detailed route is filled and
-# streamed as it is, and hold is repaired before the final global route.
+# TOP_ECO=1 puts the ECO stage between the detailed route and fill. On the
+# routed database of run top-final-5 its incremental route stopped with
+# DRT-1231, and its route of every net from the guides left 4,389
+# violations after round 5 against 277 in the detail stage (run
+# top-final-6), so by default the detailed route is filled and streamed as
+# it is.
 TOP_ECO ?= 0
 TOP_FINAL_INPUT := $(if $(filter 1,$(TOP_ECO)),$(TOP)/eco.odb,$(TOP)/detail.odb)
 

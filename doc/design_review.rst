@@ -4,7 +4,7 @@ Maesteg-TE design review
 The plan was reviewed against the requirements before design work began,
 with each finding shown by a failing case worked by hand. The findings
 R1 to R11 came from that review. Cases A to E came from reading the corrected
-plan against its own rules. Items F to J came from the top's layout runs and
+plan against its own rules. Items F to L came from the top's layout runs and
 the hand-off views. The specification and the interface manual
 contain all fixes below.
 
@@ -272,3 +272,23 @@ here.
        distance itself when the top is built again
      - Routing, DRC and LVS of the top's sign-off run (open in
        ``signoff/pending``)
+   * - L
+     - The ECO stage held the port registers to the mean of their own clock
+       arrivals (705.7 ps at SS in its timer) and left the scan ports out.
+       The port budgets count from the mean over all the clock's registers
+       (727.8 ps in the same timer, 684.3 ps in the sign-off command's), and
+       in ``func`` mode the timer still times ``scan_in`` to the chain
+       heads and the tails to ``scan_out``. Three such registers behind the
+       root stage's clock gate led that mean by 98, 63 and 53 ps
+       (``u_spine/u_root/root_data[256]``, 93.2 ps at SS by the sign-off
+       command, run ``top-final-5``), while 38 leaf buffers of the drain's
+       registers, within 23 ps of it, were moved up their tree for nothing
+     - Moderate
+     - The ECO stage takes the mean over every register of the clock,
+       counts the scan ports, holds each clock to 5% of its own period, and
+       puts two to five ``BUFx2`` buffers before the clock pins of the three
+       early registers. In its timer the port registers then lie 35.0 ps
+       before to 23.2 ps after the mean, none beyond the limit (run
+       ``top-final-6``)
+     - Clock check of the top's sign-off run (open until the ECO stage's
+       route is finished)

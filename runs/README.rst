@@ -242,6 +242,18 @@ standard-cell area.
      - 24 markers in 3 rules, 2 LVS shorts
      - 94,258 with the macros
      - `top-final-5.rst <top-final-5.rst>`_
+   * - ``top-final-6``
+     - this record's commit, on the detailed route of ``top-final-5``
+     - ECO stage: port registers against the mean of all registers, repair
+       with wider margins, route of every net from the guides, stopped
+       after round 5 (4,389 violations)
+     - +13.4 in the ECO's timer, not routed
+     - 0 in the ECO's timer
+     - +8.0 in the ECO's timer, not routed
+     - n/a
+     - not run
+     - n/a
+     - `top-final-6.rst <top-final-6.rst>`_
    * - ``function-1``
      - 7b702c7
      - bench, coverage, mutants

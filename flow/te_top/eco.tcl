@@ -135,15 +135,22 @@ foreach net [$block getNets] {
   incr split
 }
 puts "eco: $split clock nets split"
-repair_design -slew_margin 2 -cap_margin 2
-repair_timing -setup -setup_margin 4 -repair_tns 100
+# Every net is routed again below, so the repair keeps margins for the
+# routes' changes: 10% on slew and capacitance, 10 ps on setup, 8 ps on
+# hold. On the extracted routed database of run top-final-5, with margins
+# of 2%, 4 ps and 4 ps, 23 slew violations were left after the repair.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100
 # The kit's delay cells (HB1 to HB4, barred by the platform's *xp* rule) are
 # freed for hold alone: with buffers only, 3,256 of them did not fit beside
 # the pair stages (trial on global-route parasitics, run top-final-2).
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 4 -allow_setup_violations -repair_tns 100
+repair_timing -hold -hold_margin 8 -allow_setup_violations -repair_tns 100
 set_dont_use $dont_use
+# the hold buffers' loads, repaired again
+repair_design -slew_margin 10 -cap_margin 10
 eco_summary repaired
+report_check_types -max_slew -violators -max_count 30 -no_line_splits
 eco_clock_pin_slew
 
 # New and resized cells are legalised with every other cell locked, so
@@ -224,59 +231,29 @@ write_db build/te_top/eco_placed.odb
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
-# The router can stop before its first round with DRT-1231 (a pin without
-# an access point) on a cell that the repair did not touch: on the routed
-# database of run top-final-5 the SE pin of a pair register
-# (u_spine/g_pair[2].g_side[0].u_pair/pair_data[139]). Each attempt's
-# messages go to a log of their own, read back here: the wires of every net
-# on the named cell and on the cells within 1 um of it are taken up, and the
-# route is tried again, at most four times.
-set route_log build/te_top/logs/eco_route.log
-for {set attempt 1} {1} {incr attempt} {
-  utl::redirectFileBegin $route_log.$attempt
-  set failed [catch {
-    detailed_route -droute_end_iter 64 -output_drc build/te_top/reports/eco_drc.rpt -verbose 1
-  } message]
-  utl::redirectFileEnd
-  set log [open $route_log.$attempt]
-  set text [read $log]
-  close $log
-  puts [join [lrange [split [string trimright $text] "\n"] end-39 end] "\n"]
-  if {!$failed} {
-    break
+# Every signal and clock net is routed again from the guides, as in the
+# detail stage. On the routed database of run top-final-5, an incremental
+# route (the wires of the 552 nets on changed cells taken up, the rest
+# kept) stopped with DRT-1231 (a pin without an access point) on SE and SI
+# pins of pair registers that the repair did not touch and whose nets kept
+# their wires (u_spine/g_pair[2].g_side[0].u_pair/pair_data[139] at the
+# start of round 0; after their wires were taken up,
+# u_spine/g_pair[3].g_side[1].u_pair/pair_data[146] at 70% of round 0,
+# with 4,245 violations over the whole die): the router's pin access,
+# computed anew, did not meet the kept wires. With every wire taken up it
+# starts from the guides alone, as the detail stage does. The stage's
+# log keeps the router's messages.
+set taken 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr taken
   }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {$attempt >= 4 || [llength $pins] == 0} {
-    error "eco: detailed route failed ($message), see $route_log.$attempt"
-  }
-  set taken 0
-  foreach {match pin_name} $pins {
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-      error "eco: pin $pin_name from the router's message not found"
-    }
-    set box [$iterm getInst]
-    set box [$box getBBox]
-    set x1 [expr {[$box xMin] - 1000}]
-    set y1 [expr {[$box yMin] - 1000}]
-    set x2 [expr {[$box xMax] + 1000}]
-    set y2 [expr {[$box yMax] + 1000}]
-    foreach inst [$block getInsts] {
-      set b [$inst getBBox]
-      if {[$b xMax] < $x1 || [$b xMin] > $x2 || [$b yMax] < $y1 || [$b yMin] > $y2} continue
-      if {[[$inst getMaster] isBlock]} continue
-      foreach other [$inst getITerms] {
-        set net [$other getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-          incr taken
-        }
-      }
-    }
-    puts "eco: route attempt $attempt stopped on DRT-1231 at $pin_name"
-  }
-  puts "eco: wires of $taken nets on and beside those cells taken up"
 }
+puts "eco: wires of all $taken routed nets taken up; detailed route from the guides"
+# The detail stage's rounds, and up to 8 more: in run top-final-5 the
+# detail stage's rounds 11 to 16 took about 1.5 minutes each.
+detailed_route -droute_end_iter 24 -output_drc build/te_top/reports/eco_drc.rpt -verbose 1
 write_db build/te_top/eco.odb

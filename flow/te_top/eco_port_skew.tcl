@@ -1,27 +1,28 @@
 # Port registers' clock arrivals, for the ECO stage.
 #
-# The port budgets count from the mean clock arrival at the registers on
-# port paths, and the sign-off command wants each of them within 5% of the
-# period of that mean at every corner (44.6 ps at 1.12 GHz). The result
-# registers of the drain (u_drain/res_out_data, behind res_out_ready) hang
-# at the far end of the hub_east tap's subtree, four buffers below the tap,
-# while the ingress registers, four fifths of the port registers, sit near
-# their taps: on the clock tree stage's wire estimate at SS the result
-# registers came 793 ps on average against a mean of 757 ps over the 685
-# port registers, up to 55 ps after it (a scratch probe on the database of
-# run top-final-5).
+# The port budgets count from the mean clock arrival over all the clock's
+# registers, and the sign-off command wants each register on a port path
+# within 5% of the period of that mean at every corner (44.6 ps at
+# 1.12 GHz). The ECO stage of run top-final-5 measured the port registers
+# against their own mean and moved the leaf buffers of 38 drain and ingress
+# registers for nothing; its sign-off run (mean of all 11,153 core_clk
+# registers 684.3 ps at SS) found three scan chain heads and tails behind
+# the root stage's clock gate early instead, up to 93 ps.
 #
-# Here each port register that is clocked more than eco_port_skew_target
+# Each port register clocked more than eco_port_skew_margin of the limit
 # after the mean has its leaf buffer moved one level up the tree builder's
 # subtree: the leaf buffer's input is joined to its parent buffer's input
-# net, which takes one buffer (about 40 ps at SS) off its path. Tap and
-# trunk buffers are never moved. The leaf's other registers move with it,
-# so the repair that follows sees their paths with the new clock.
+# net, which takes one buffer (about 40 ps at SS) off its path. Tap and trunk buffers
+# are never moved. The leaf's other registers move with it, so the repair
+# that follows sees their paths with the new clock. Early port registers
+# get buffers in front of their clock pins (below).
 # Sourced by eco.tcl after the parasitics are read and the incremental
 # global route is started; the nets whose pins change are listed in
 # eco_port_skew_nets for rerouting.
 
-set eco_port_skew_target 30.0
+# The limit is per clock (5% of its period: 44.6 ps for core_clk, 89.3 ps
+# for cfg_clk).
+set eco_port_skew_margin 0.9
 set eco_port_skew_nets {}
 
 proc eco_is_register {master} {
@@ -29,13 +30,18 @@ proc eco_is_register {master} {
 }
 
 # registers reached from a port (inputs) or reaching one (outputs) through
-# logic alone; scan ports are left out, since scan_en is held by case
-# analysis in func mode and the scan ports are timed in shift mode only
+# logic alone. scan_en is left out, since case analysis holds it in func
+# mode; scan_in and scan_out are not: the timer still times scan_in to the
+# chain heads' SI pins and the tails to scan_out in func mode (the scan
+# flops' Liberty arcs carry no condition on SE), and the sign-off command
+# counts the heads and tails as port registers. In run top-final-5 the
+# head u_spine/u_root/root_data[256] (scan_in[16]), behind the root stage's
+# clock gate, was clocked 93 ps before the mean at SS.
 proc eco_port_registers {block} {
   set regs [dict create]
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [string match scan_* [$bterm getName]]} continue
+    if {$net eq "NULL" || [$bterm getName] eq "scan_en"} continue
     if {[$net getSigType] ni {SIGNAL RESET}} continue
     set dir [$bterm getIoType]
     set front [list $net]
@@ -84,35 +90,73 @@ proc eco_port_arrivals {regs} {
   return $result
 }
 
-proc eco_port_spread {regs stage} {
-  set spread [dict create]
+# per clock: the mean clock arrival over all its registers (macros left
+# out), from which the port budgets count and against which the sign-off
+# command holds the port registers (in run top-final-5 its mean at SS was
+# that of all 11,153 core_clk registers, 684.3 ps, not that of the port
+# registers)
+proc eco_register_means {block} {
+  set regs [dict create]
+  foreach inst [$block getInsts] {
+    if {[eco_is_register [[$inst getMaster] getName]]} {
+      dict set regs [$inst getName] $inst
+    }
+  }
+  set means [dict create]
   dict for {clock items} [eco_port_arrivals $regs] {
     set sum 0.0
+    foreach item $items {
+      set sum [expr {$sum + [lindex $item 1]}]
+    }
+    dict set means $clock [list [expr {$sum / [llength $items]}] [llength $items]]
+  }
+  return $means
+}
+
+proc eco_port_spread {regs stage} {
+  global block
+  set means [eco_register_means $block]
+  set spread [dict create]
+  dict for {clock items} [eco_port_arrivals $regs] {
+    lassign [dict get $means $clock] mean count
     set min 1e9
     set max -1e9
     foreach item $items {
       set a [lindex $item 1]
-      set sum [expr {$sum + $a}]
       set min [expr {min($min, $a)}]
       set max [expr {max($max, $a)}]
     }
-    set mean [expr {$sum / [llength $items]}]
-    puts [format "eco port registers %s, %s: %d, arrival min %.1f mean %.1f max %.1f ps (%+.1f, %+.1f)" \
-      $stage $clock [llength $items] $min $mean $max [expr {$min - $mean}] [expr {$max - $mean}]]
+    set over 0
+    foreach item $items {
+      if {abs([lindex $item 1] - $mean) > 0.05 * [get_property [get_clocks $clock] period]} {
+        incr over
+      }
+    }
+    puts [format "eco port registers %s, %s: %d, arrival min %.1f max %.1f ps, mean of its %d registers %.1f ps (%+.1f, %+.1f), %d beyond 5%% of the period" \
+      $stage $clock [llength $items] $min $max $count $mean [expr {$min - $mean}] [expr {$max - $mean}] $over]
     dict set spread $clock [list $mean $items]
   }
   return $spread
+}
+
+if {[info exists eco_port_skew_probe]} {
+  return
 }
 
 set block [ord::get_db_block]
 set port_regs [eco_port_registers $block]
 set spread [eco_port_spread $port_regs before]
 set moved_leaves [dict create]
+proc eco_port_skew_limit {clock} {
+  return [expr {0.05 * [get_property [get_clocks $clock] period]}]
+}
+
 dict for {clock entry} $spread {
   lassign $entry mean items
+  set late [expr {$eco_port_skew_margin * [eco_port_skew_limit $clock]}]
   foreach item $items {
     lassign $item inst arrival
-    if {$arrival <= $mean + $eco_port_skew_target} continue
+    if {$arrival <= $mean + $late} continue
     set leaf_net [[$inst findITerm CLK] getNet]
     set leaf_out [$leaf_net getFirstOutput]
     if {$leaf_out eq "NULL"} continue
@@ -135,4 +179,48 @@ dict for {clock entry} $spread {
   }
 }
 puts "eco: [dict size $moved_leaves] leaf buffers moved up for port registers' skew"
+
+# Each port register clocked more than eco_port_skew_margin of the limit
+# before the mean gets a chain of small buffers of the tree's own threshold
+# voltage in front of its clock pin, one at a time until it is within a
+# third of the limit of the mean (at most five; a BUFx2 with one register beside it adds about 20
+# ps at SS). The register keeps its clock gate: no register is moved to
+# another branch. On the routed database of run top-final-5 (arrivals with
+# the SDC's 5% late derate, so 6% above the sign-off command's) three scan
+# chain heads and tails behind the root stage's gate led the mean by 98,
+# 63 and 53 ps, and the next 459 by 30 to 35 ps.
+set eco_delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set eco_delayed 0
+set eco_delay_count 0
+dict for {clock entry} [eco_port_spread $port_regs moved] {
+  lassign $entry mean items
+  set lead [expr {$eco_port_skew_margin * [eco_port_skew_limit $clock]}]
+  set goal [expr {[eco_port_skew_limit $clock] / 3.0}]
+  foreach item $items {
+    lassign $item inst arrival
+    if {$arrival >= $mean - $lead} continue
+    set clk [$inst findITerm CLK]
+    set before $arrival
+    for {set n 0} {$n < 5 && $arrival < $mean - $goal} {incr n} {
+      set net [$clk getNet]
+      set name port_clock_delay_$eco_delay_count
+      incr eco_delay_count
+      set buffer [odb::dbInst_create $block $eco_delay_master $name]
+      set new_net [odb::dbNet_create $block $name]
+      $new_net setSigType CLOCK
+      $clk disconnect
+      $clk connect $new_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      lappend eco_port_skew_nets $net $new_net
+      set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    }
+    incr eco_delayed
+    puts [format "eco: %d buffers before the clock pin of %s: %.1f ps (%+.1f) to %.1f ps (%+.1f)" $n [$inst getName] \
+      $before [expr {$before - $mean}] $arrival [expr {$arrival - $mean}]]
+  }
+}
+puts "eco: $eco_delayed early port registers delayed by $eco_delay_count buffers"
 eco_port_spread $port_regs after

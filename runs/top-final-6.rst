@@ -1,0 +1,141 @@
+Top: ECO stage with a new route of every net
+============================================
+
+The ECO stage (``flow/te_top/eco.tcl``) ran on the detailed route of run
+``top-final-5`` and its extraction (``build/te_top/eco.spef``), with the
+stages before it unchanged, at 12 threads. Its repair and clock changes
+closed setup, hold and port skew in its own timer, but its route of every
+net from the guides did not converge and was stopped after round 5, so the
+run has no routed database and no sign-off run. The top's sign-off figures
+stay those of ``top-final-5``.
+
+Port registers
+--------------
+
+The sign-off run of ``top-final-5`` failed port skew on the early side
+(``u_spine/u_root/root_data[256]`` at 591 ps against a mean of 684 ps at SS).
+That register is the head of scan chain 16, and in ``func`` mode the timer
+still times ``scan_in[16]`` to its ``SI`` pin, so it counts as a port
+register. The mean is that of all 11,153 ``core_clk`` registers, not of the
+port registers. The ECO stage of ``top-final-5`` had left the scan ports out
+and taken the port registers' own mean, and so had moved 38 leaf buffers of
+drain registers that were within the limit. The stage now uses the same set
+(691 ``core_clk`` and 92 ``cfg_clk`` port registers, as many as the sign-off
+command counts) and mean, and a limit per clock of 5% of its period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` port registers, ECO stage's timer at SS
+     - Before
+     - After
+   * - Mean of all registers
+     - 727.8 ps
+     - 727.8 ps
+   * - Earliest, latest against the mean
+     - -98.1, +23.2 ps
+     - -35.0, +23.2 ps
+   * - Beyond 44.6 ps
+     - 3
+     - 0
+
+The three early registers (``root_data[256]``, ``root_data[271]`` and
+``root_starts[51]``, chain heads and tails behind the root stage's clock
+gate) got 5, 3 and 2 ``BUFx2`` buffers before their clock pins. The
+stage's timer carries the SDC's 5% late derate, so its arrivals are about
+6% above the sign-off command's. A first start of this run held both clocks
+to 30 ps. It moved seven ``cfg_clk`` leaf buffers (limit 89.3 ps) and
+then delayed 40 registers that the moves had made early, and was stopped
+before its repair.
+
+Repair and changes
+------------------
+
+Since every net is routed again, the repair kept wider margins than in
+``top-final-5``: 10% on slew and capacitance, 10 ps on setup and 8 ps on
+hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, ECO stage's timer (SS and FF)
+     - Before
+     - After repair
+   * - Setup WNS (TNS)
+     - -62.1 ps (-440.8)
+     - +13.4 ps (0)
+   * - Hold WNS (TNS)
+     - -19.7 ps (-321.4)
+     - +8.0 ps (0)
+   * - Slew violations
+     - 143
+     - 3
+   * - Worst clock-pin slew
+     - 107.9 ps (``u_reset/cfg_port_rst_n``)
+     - 81.9 ps (bank 7's SRAM)
+
+The repair found 233 slew violations and inserted 298 buffers in 231 nets,
+resized 44 cells and 12 more for setup (threshold voltage), and inserted 348
+hold buffers. The three slews left are on nets that the repair buffered,
+whose driving segment keeps the parasitics of the whole routed net until it
+is extracted again (``leg_trunk22476``, a ``BUFx4f`` over 52.7 fF, 334 ps).
+The stage trimmed 16 VDD stripe ends at tile 6's pin edge (item K of the
+design review) and split the ``cfg_clk`` net of ``u_reset/cfg_port_rst_n``.
+In all 713 cells were new, resized or moved, and the legaliser moved none
+of the others.
+
+Route
+-----
+
+The incremental global route gave new guides to 1,131 nets and guides to
+657 new nets (617,968 guides against 600,158). The detailed route of every
+net from those guides then lagged the detail stage of ``top-final-5`` from
+its first round on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Detail stage, ``top-final-5``
+     - ECO stage, this run
+   * - 0
+     - 20,321
+     - 28,571
+   * - 1
+     - 5,407
+     - 10,848
+   * - 2
+     - 5,223
+     - 10,515
+   * - 3
+     - 762
+     - 5,462
+   * - 4
+     - 432
+     - 4,578
+   * - 5
+     - 277
+     - 4,389
+
+At round 5 the route had run 1 hour 52 minutes, and with about 200
+violations a round gone it was stopped.
+
+Two scratch routes at six threads each, with every wire taken up as in the
+ECO stage and no other change, separated the causes. The detail stage's
+database gave the detail stage's counts exactly (1,256 and 3,766 markers
+at 10% and 20% of round 0, 20,321 after it), so a route of every net on a
+database that was routed before behaves as a first route. The ECO stage's
+placed database gave the ECO stage's counts exactly (2,410, 5,877 and
+28,571). The extra violations therefore come from the ECO stage's 713
+changed cells and the guides of their nets, which are spread over the die
+(657 new cells, 348 of them ``HB4xp67`` hold cells, most in the fetch
+strips and pair stages at x 50 to 200 um). Where the extra markers lie
+against those cells is not yet read.
+
+What is open
+------------
+
+Routing, DRC, LVS, slack, electrical and clocks of the top stay open with
+the figures of ``top-final-5``. The ECO stage's repair and port-register
+changes are judged in its own timer only, on parasitics that are stale for
+the nets it changed.
