@@ -20,6 +20,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplan and global placement"
 
+# the tile's own ports, reset in mid-traffic, checked in every cycle
+[[extra_bench]]
+top = "te_tile_tb"
+files = ["tb/te_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # the top's memories, simulated in the bench around the tile
 [[macro]]
 name = "fakeram7_256x256"
