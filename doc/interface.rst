@@ -608,3 +608,13 @@ word in the tile without ``res_error``, since ``te_fetch`` reports it. A
 ``cw_end`` word must not reach ``E0+6`` while ``res_valid`` is 1, and the top
 guarantees this with the result credit. If the shadow is loaded at the same
 edge as ``res_clear``, the load wins and ``res_valid`` stays 1.
+
+The tile registers ``core_rst_n`` once at its pin. When ``core_rst_n`` is
+sampled low at edges 1 to ``N``, the tile is in reset at edges 2 to ``N+1``.
+At each of them the accumulators, the shadow, ``res_valid`` and ``res_error``
+are cleared and every word in the pipeline is dropped. A word sampled at one
+of those edges is not taken, and the window holds undefined data afterwards,
+so both halves must be written before a word reads them. The first word and
+chunk that the tile takes are those sampled at edge ``N+2``. ``res_sum``
+shows the shadow row in every cycle, whether ``res_valid`` is 1 or not, so it
+reads 0 after edge 3 of the reset until a ``cw_end`` word loads the shadow.

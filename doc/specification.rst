@@ -866,5 +866,53 @@ recorded yet.
      - Two seeds (``seed=1`` and ``seed=2``). Random job parameters and unbalanced tiles, with the host polling
        ``LOAD_COUNT`` before START and coded beats queued behind a running job
 
-``te_tile`` is verified in place by the top's testbench. Its power for the
-top's drop analysis comes from the throughput workload.
+``te_tile`` is verified in place by the top's testbench, and at its own
+ports by ``te_tile_tb``, which the tile's sign-off runs as an extra bench
+(``seed=1`` and ``seed=2``). It sends random chunks and words, format errors
+among them, keeps a reference of the accumulators, the shadow, ``res_valid``
+and ``res_error``, and compares ``res_sum`` with the shadow row in every
+cycle. Each run applies 32 core resets of 8 to 11 cycles in mid-traffic,
+with random values on every input while the tile is in reset, and sends a
+chunk and a word at the first edge that the tile takes after each. The row
+read at the second edge of each reset holds a sum that no word in flight
+writes, so a shadow row that the first edge of the reset leaves uncleared is
+seen. Note that sign-off counts an extra bench only outside a release run.
+
+The tile's power for the top's drop analysis comes from the throughput
+workload.
+
+Mutants that no port shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three control mutants of the top's draw survive every bench, because no
+sequence at the top's ports makes them change an output. They are reported
+as survivors in every mutants run of ``te_top``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Mutant
+     - Reason
+   * - ``te_spine_pair.sv``, line 47: the pair stage of tile 2 is not
+       clocked during a reset (``pair_rst_n`` stuck at 1 in ``data_enable``)
+     - The registers that it leaves alone carry data only (chunk, start
+       address, half, vector end, job last and coded-write address). Every
+       use is qualified by ``pair_chunk_valid`` or ``pair_write``, which the
+       reset clears and which load at the same edge as the data. The window
+       that they feed is undefined after a reset and is written by the next
+       chunk before a word reads it.
+   * - ``te_ingress.sv``, line 88: the hub register takes the next beat
+       while it is full (``~hub_valid`` stuck at 1 in ``pop``)
+     - The change shows only when an activation beat in the hub loses a bank
+       conflict while another beat waits in the queue. Chunk reads start at
+       ``S+9`` at the earliest, and from ``S+8`` the queue takes a beat only if it waited at
+       the edge before, so beats enter at most every second edge. A beat
+       that loses a conflict entered the hub at the edge before and wins the
+       next one, so the queue is always empty when it loses.
+   * - ``te_tile_accumulator.sv``, line 89, in ``u_tile_3``: shadow rows keep
+       their accumulators at the first edge of a reset
+     - The second edge of the reset clears the shadow, and ``te_drain`` takes
+       ``res_sum`` only for rows that it requested after ``res_valid`` rose,
+       so no top port shows the shadow during a reset. ``te_tile_tb`` sees
+       the same change at the tile's own ports.
