@@ -880,39 +880,3 @@ seen. Note that sign-off counts an extra bench only outside a release run.
 
 The tile's power for the top's drop analysis comes from the throughput
 workload.
-
-Mutants that no port shows
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Three control mutants of the top's draw survive every bench, because no
-sequence at the top's ports makes them change an output. They are reported
-as survivors in every mutants run of ``te_top``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 32 68
-
-   * - Mutant
-     - Reason
-   * - ``te_spine_pair.sv``, line 47: the pair stage of tile 2 is not
-       clocked during a reset (``pair_rst_n`` stuck at 1 in ``data_enable``)
-     - The registers that it leaves alone carry data only (chunk, start
-       address, half, vector end, job last and coded-write address). Every
-       use is qualified by ``pair_chunk_valid`` or ``pair_write``, which the
-       reset clears and which load at the same edge as the data. The window
-       that they feed is undefined after a reset and is written by the next
-       chunk before a word reads it.
-   * - ``te_ingress.sv``, line 88: the hub register takes the next beat
-       while it is full (``~hub_valid`` stuck at 1 in ``pop``)
-     - The change shows only when an activation beat in the hub loses a bank
-       conflict while another beat waits in the queue. Chunk reads start at
-       ``S+9`` at the earliest, and from ``S+8`` the queue takes a beat only if it waited at
-       the edge before, so beats enter at most every second edge. A beat
-       that loses a conflict entered the hub at the edge before and wins the
-       next one, so the queue is always empty when it loses.
-   * - ``te_tile_accumulator.sv``, line 89, in ``u_tile_3``: shadow rows keep
-       their accumulators at the first edge of a reset
-     - The second edge of the reset clears the shadow, and ``te_drain`` takes
-       ``res_sum`` only for rows that it requested after ``res_valid`` rose,
-       so no top port shows the shadow during a reset. ``te_tile_tb`` sees
-       the same change at the tile's own ports.

@@ -274,6 +274,17 @@ standard-cell area.
      - n/a
      - n/a
      - `Function checks after the pair stage change`_
+   * - ``function-3``
+     - c3a2696
+     - mutants and coverage of ``te_tile`` with its own testbench, mutants
+       of ``te_top``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Function checks with the tile testbench`_
 
 MAC lanes
 ---------
@@ -416,6 +427,54 @@ bit is 1. That bit is reset on its own and is set by the same chunk or
 write signal that opens the gate, so the registers are always reloaded
 before they are read. The two survivors above stay, for the reasons given
 there.
+
+Function checks with the tile testbench
+---------------------------------------
+
+The tile's mutant run had one survivor, the reset term of the shadow's load
+select (``te_tile_accumulator.sv``, line 89), drawn for the shadow row 8
+alone. Through the top it cannot be seen, as described above, but the
+tile's own ``res_sum`` shows it. At the first edge of a reset the row keeps
+its accumulator instead of 0, and ``res_sum`` shows that row one edge later,
+while the interface has the shadow cleared at every edge of the tile's
+reset. ``tb/te_tile_tb.sv`` now drives the tile's ports alone and is an
+extra bench of ``te_tile``. It checks ``res_sum``, ``res_valid`` and
+``res_error`` in every cycle against its own reference and reads, at the
+second edge of each of its 32 resets, a row that holds a sum and that no
+word in flight writes.
+
+On the mutated netlist of the draw, both runs fail with 2 errors each, at
+the ninth and 25th resets, which watch row 8 (``res_sum ffffe440, expected
+00000000 (shadow row 8)`` at edge 1506 of ``seed=2``). A copy of the RTL
+without the term in any row fails with 30 and 31 errors. The unchanged RTL
+passes both runs, from the random start and from all ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Before (all, control)
+     - After (all, control)
+   * - te_tile
+     - 100%, 95%
+     - 100%, 100% (95% by the top's bench alone)
+   * - te_top
+     - 100%, 85%
+     - 100%, 85%
+
+``signoff run signoff/te_tile.toml --only mutants`` took 110 s at three
+cores, and coverage with the extra bench stays at 100% of lines and
+branches. Sign-off counts an extra bench only outside a release run, so a
+release run of ``te_tile`` still reports 95% of the control mutants.
+
+The top's run (``--only mutants``, 591 s) leaves the same three survivors,
+none of which a top port can show. They are the pair stage's gate term of
+tile 2 and the ingress pop term, for the reasons given above, and the
+shadow's reset term inside tile 3, which the tile's own run now catches.
+The scratch k-induction of the ingress pop term was repeated on this
+commit with the same result, and with chunk reads allowed at any time it
+finds ``LOAD_COUNT`` one short after seven edges, so the proof rests on the
+load hold. No other run was made.
 
 Top trial placement
 -------------------
