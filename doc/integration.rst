@@ -12,7 +12,7 @@ at the bump sites. The ports and registers are given in the Maesteg-TE
 interface manual.
 
 The top is not signed off. Its final database is that of run
-``top-final-3``, whose sign-off run fails on routing, DRC, LVS, slack,
+``top-final-5``, whose sign-off run fails on routing, DRC, LVS, slack,
 electrical limits and clock skew, so every figure of the top below
 describes that database and will change with the next one. The tile's
 final database (run ``tile-final-4``) is signed off.
@@ -247,7 +247,7 @@ Power by corner
 ~~~~~~~~~~~~~~~
 
 The table below was measured on the final databases of runs
-``tile-final-4`` and ``top-final-3``.
+``tile-final-4`` and ``top-final-5``.
 
 .. include:: integration/power_corners.rst
 
@@ -258,17 +258,18 @@ run, which simulates the netlist itself. The activity that OpenSTA
 propagates through the gather, the multipliers and the reduction is
 therefore about twice too high, and the figures above are upper bounds.
 Scaled by that ratio, a tile draws about 28 mW at TT in the steady window,
-and the block about 300 mW, against the 7.219 mW for each tile and 199.7 mW
+and the block about 300 mW, against the 7.219 mW for each tile and 197.7 mW
 in total with which the sign-off run computes the IR drop.
 
 Known limits
 ------------
 
-* The top is not signed off. Its database of run ``top-final-3`` has 2,433
-  routing violations, DRC markers and LVS shorts where the detailed route
-  did not finish, and misses setup, hold, slew and port skew, as listed
-  with figures in the project's pending list. Every top figure here
-  describes that database.
+* The top is not signed off. Its database of run ``top-final-5`` has 55
+  routing violations, 24 DRC markers and 2 LVS shorts, most of them at
+  tile 6's pin edge, and misses setup (-62.1 ps), hold (-17.8 ps at SS),
+  slew (143 pins at SS) and port skew (93.2 ps at SS), as listed with
+  figures in the project's pending list. Every top figure here describes
+  that database.
 * The SRAM timing views are typical only. Every slow-corner figure that
   rests on them, in the Liberty views and in the top's timing, is an
   estimate with a 10% derate.

@@ -1,6 +1,6 @@
-.. written by flow/integration/clocks.py (make integration-figures) from run ``top-final-3``, ``build/te_top/final/final.odb`` (sha256 f4358c25e526); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile views ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a), ``build/te_tile/views/te_tile_ff.lib`` (sha256 f82cec3a85ed)
+.. written by flow/integration/clocks.py (make integration-figures) from run ``top-final-5``, ``build/te_top/final/final.odb`` (sha256 501e15fe5377); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile views ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a), ``build/te_tile/views/te_tile_ff.lib`` (sha256 f82cec3a85ed)
 
-From run ``top-final-3``, ``build/te_top/final/final.odb`` (sha256 f4358c25e526); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile views ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a), ``build/te_tile/views/te_tile_ff.lib`` (sha256 f82cec3a85ed):
+From run ``top-final-5``, ``build/te_top/final/final.odb`` (sha256 501e15fe5377); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile views ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a), ``build/te_tile/views/te_tile_ff.lib`` (sha256 f82cec3a85ed):
 
 .. list-table::
    :header-rows: 1
@@ -20,73 +20,73 @@ From run ``top-final-3``, ``build/te_top/final/final.odb`` (sha256 f4358c25e526)
      - registers
      - 11,153
      - SS
-     - 563
-     - 660
-     - 856
-     - 669
+     - 591
+     - 690
+     - 723
+     - 684
    * - ``te_top``
      - ``core_clk``
      - registers
      - 11,153
      - FF
-     - 384
-     - 434
-     - 616
-     - 446
+     - 370
+     - 424
+     - 454
+     - 424
    * - ``te_top``
      - ``core_clk``
      - SRAM clock pins
      - 17
      - SS
-     - 487
-     - 584
-     - 642
-     - 579
+     - 556
+     - 602
+     - 629
+     - 600
    * - ``te_top``
      - ``core_clk``
      - SRAM clock pins
      - 17
      - FF
-     - 334
-     - 412
-     - 466
-     - 407
+     - 355
+     - 376
+     - 398
+     - 375
    * - ``te_top``
      - ``core_clk``
      - tile clock pins
      - 8
      - SS
-     - 438
-     - 451
-     - 468
+     - 409
+     - 464
+     - 484
+     - 454
+   * - ``te_top``
+     - ``core_clk``
+     - tile clock pins
+     - 8
+     - FF
+     - 272
+     - 292
+     - 310
+     - 293
+   * - ``te_top``
+     - ``cfg_clk``
+     - registers
+     - 328
+     - SS
+     - 566
+     - 670
+     - 685
+     - 652
+   * - ``te_top``
+     - ``cfg_clk``
+     - registers
+     - 328
+     - FF
+     - 361
+     - 440
      - 452
-   * - ``te_top``
-     - ``core_clk``
-     - tile clock pins
-     - 8
-     - FF
-     - 305
-     - 315
-     - 324
-     - 314
-   * - ``te_top``
-     - ``cfg_clk``
-     - registers
-     - 328
-     - SS
-     - 621
-     - 713
-     - 735
-     - 696
-   * - ``te_top``
-     - ``cfg_clk``
-     - registers
-     - 328
-     - FF
-     - 396
-     - 477
-     - 493
-     - 461
+     - 425
    * - ``te_tile``
      - ``core_clk``
      - registers, from the tile's own pin
@@ -110,16 +110,16 @@ From run ``top-final-3``, ``build/te_top/final/final.odb`` (sha256 f4358c25e526)
      - registers in the tiles, both trees
      - 31,048
      - SS
-     - 672
+     - 644
      - 
-     - 729
-     - 699
+     - 745
+     - 702
    * - ``te_top``
      - ``core_clk``
      - registers in the tiles, both trees
      - 31,048
      - FF
-     - 440
+     - 407
      - 
-     - 482
-     - 460
+     - 467
+     - 439

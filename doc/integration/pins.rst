@@ -1,6 +1,6 @@
-.. written by flow/integration/pins.py (make integration-figures) from run ``top-final-3``, ``build/te_top/final/final.odb`` (sha256 f4358c25e526); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96)
+.. written by flow/integration/pins.py (make integration-figures) from run ``top-final-5``, ``build/te_top/final/final.odb`` (sha256 501e15fe5377); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96)
 
-``te_top`` (526.608 x 427.680 um, 545 signal pins), run ``top-final-3``, ``build/te_top/final/final.odb`` (sha256 f4358c25e526):
+``te_top`` (526.608 x 427.680 um, 545 signal pins), run ``top-final-5``, ``build/te_top/final/final.odb`` (sha256 501e15fe5377):
 
 .. list-table::
    :header-rows: 1
@@ -39,14 +39,14 @@
    * - ``axil_``
      - top (y = 427.680)
      - M5
-     - 58
-     - 89.100 to 175.596
+     - 52
+     - 101.196 to 162.348
      - 0.024 x 0.192
    * - ``axil_``
      - top (y = 427.680)
      - M7
-     - 40
-     - 88.272 to 174.736
+     - 46
+     - 101.840 to 162.960
      - 0.032 x 0.192
    * - ``core_clk``
      - bottom (y = 0.000)

@@ -1,6 +1,6 @@
-.. written by flow/integration/scan.py (make integration-figures) from run ``top-final-3``, ``build/te_top/final/final.odb`` (sha256 f4358c25e526); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile view ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a)
+.. written by flow/integration/scan.py (make integration-figures) from run ``top-final-5``, ``build/te_top/final/final.odb`` (sha256 501e15fe5377); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile view ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a)
 
-From run ``top-final-3``, ``build/te_top/final/final.odb`` (sha256 f4358c25e526); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile view ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a):
+From run ``top-final-5``, ``build/te_top/final/final.odb`` (sha256 501e15fe5377); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile view ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a):
 
 .. list-table::
    :header-rows: 1
@@ -60,14 +60,14 @@ The top's 20 chains hold 42,529 flops, and the longest, of 3,718 flops, shifts t
      - Share of 10 ns
    * - scan flops of ``te_top``, from the top's ``scan_en``
      - 11,481
-     - 58 to 4,048
-     - 3,488
-     - 34.9%
+     - 59 to 3,059
+     - 2,485
+     - 24.8%
    * - clock gates of ``te_top``, from the top's ``scan_en``
      - 11
-     - 638 to 3,283
-     - 2,837
-     - 28.4%
+     - 692 to 2,681
+     - 2,213
+     - 22.1%
    * - scan flops of ``te_tile``, from the tile's ``scan_en``
      - 3,881
      - 28 to 1,114
@@ -80,16 +80,16 @@ The top's 20 chains hold 42,529 flops, and the longest, of 3,718 flops, shifts t
      - 9.7%
    * - ``scan_en`` pins of the eight tiles, from the top's ``scan_en``
      - 8
-     - 1,183 to 3,575
+     - 794 to 2,761
      - 
      - 
    * - scan flops of the eight tiles, from the top's ``scan_en``
      - 31,048
-     - 1,211 to 4,689
-     - 4,107
-     - 41.1%
+     - 823 to 3,875
+     - 3,296
+     - 33.0%
    * - clock gates of the eight tiles, from the top's ``scan_en``
      - 152
-     - 1,214 to 4,614
-     - 4,100
-     - 41.0%
+     - 825 to 3,800
+     - 3,289
+     - 32.9%
