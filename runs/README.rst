@@ -243,7 +243,7 @@ standard-cell area.
      - 94,258 with the macros
      - `top-final-5.rst <top-final-5.rst>`_
    * - ``top-final-6``
-     - this record's commit, on the detailed route of ``top-final-5``
+     - 74fe2d4, on the detailed route of ``top-final-5``
      - ECO stage: port registers against the mean of all registers, repair
        with wider margins, route of every net from the guides, stopped
        after round 5 (4,389 violations)

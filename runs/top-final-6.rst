@@ -6,7 +6,9 @@ The ECO stage (``flow/te_top/eco.tcl``) ran on the detailed route of run
 stages before it unchanged, at 12 threads. Its repair and clock changes
 closed setup, hold and port skew in its own timer, but its route of every
 net from the guides did not converge and was stopped after round 5, so the
-run has no routed database and no sign-off run. The top's sign-off figures
+run has no routed database and no sign-off run. The cause is the repair's
+slew buffers in pair 0's fetch strips, where the route was already
+tightest. The top's sign-off figures
 stay those of ``top-final-5``.
 
 Port registers
@@ -127,10 +129,58 @@ at 10% and 20% of round 0, 20,321 after it), so a route of every net on a
 database that was routed before behaves as a first route. The ECO stage's
 placed database gave the ECO stage's counts exactly (2,410, 5,877 and
 28,571). The extra violations therefore come from the ECO stage's 713
-changed cells and the guides of their nets, which are spread over the die
-(657 new cells, 348 of them ``HB4xp67`` hold cells, most in the fetch
-strips and pair stages at x 50 to 200 um). Where the extra markers lie
-against those cells is not yet read.
+changed cells and the guides of their nets.
+
+Both scratch routes ran their round 1 as well (5,407 and 10,848 markers,
+as in the two full runs) and wrote their markers. By 25 um square (lower
+left corner, um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Square
+     - Detail stage's database
+     - ECO stage's database
+     - New or resized cells in it
+   * - (75, 175), pair 0's left strip
+     - 748
+     - 4,815
+     - 58 (35 ``BUFx2``, 21 ``BUFx3``)
+   * - (150, 175), pair 0's right strip
+     - 441
+     - 1,274
+     - 39 (18 ``BUFx2``, 17 ``BUFx3``)
+   * - x 50 to 200, y 150 to 225 um, pair 0's strips
+     - 1,634
+     - 7,142
+     - 170
+   * - the whole die
+     - 5,407
+     - 10,848
+     - 713
+
+All of the increase lies in pair 0's strips, 30 to 50 um above their foot,
+where the global route of ``top-final-5`` already overflowed and where the
+pair stage's ``spine_data`` nets rise from the hub strip (2,227 of the
+markers' net names in the (75, 175) square). The cells added there are the
+repair's slew buffers on those nets and on the leg's nets
+(``leg_trunk22476``: a ``BUFx4f`` at (116, 148) um driving pair 0's two
+``pair_data[208]`` registers at (93, 204) and (168, 201) um), which the 10%
+slew margin of this run doubled (233 slew violations found, 110 with 2% in
+``top-final-5``). The hold cells are elsewhere (4 of the 348 in the two
+squares).
+
+Next
+----
+
+The ECO stage's repair is to keep its slew buffers out of pair 0's strips:
+the slew margin goes back to 2% (the three slews left at 2% are on nets
+with stale parasitics), and a long net that crosses the band is to be
+repaired at its driver or below the band rather than beside its loads.
+Setup, hold and the port-register changes add few cells there. Each route
+from the guides takes about 1 hour 45 minutes at 12 threads, and the
+sign-off run 1 hour 50 minutes, so the next run of the stage starts at the
+beginning of a session.
 
 What is open
 ------------
