@@ -173,11 +173,41 @@ squares).
 Next
 ----
 
-The ECO stage's repair is to keep its slew buffers out of pair 0's strips:
-the slew margin goes back to 2% (the three slews left at 2% are on nets
-with stale parasitics), and a long net that crosses the band is to be
-repaired at its driver or below the band rather than beside its loads.
-Setup, hold and the port-register changes add few cells there. Each route
+The ECO stage's repair is to keep its slew buffers out of pair 0's strips.
+Its slew and capacitance margins are back at 2% (``flow/te_top/eco.tcl``
+after this run), and a scratch copy of the stage, stopped before its
+detailed route, placed the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO stage on the detailed route of ``top-final-5``
+     - 10% (this run)
+     - 2% (scratch, to placement and global route)
+   * - Slew violations found, buffers inserted
+     - 233, 298
+     - 110, 114
+   * - of those buffers in pair 0's strips (x 50 to 200, y 150 to 225 um)
+     - 161
+     - 44
+   * - New or resized cells, all and in pair 0's strips
+     - 713, 214
+     - 510, 89
+   * - In the (75, 175) square
+     - 58
+     - 16
+   * - Setup, hold after repair (stage's timer)
+     - +13.4, +8.0 ps
+     - +13.4, +8.0 ps
+   * - Slews left (stage's count, stale parasitics on buffered nets)
+     - 3
+     - 23
+
+Whether the route converges with 2% is not yet known. A long net that
+crosses the strips could also be repaired at its driver or below the
+strips rather than beside its loads, which is not done yet. Setup, hold and
+the port-register changes add few cells there (31 hold cells in the
+strips). Each route
 from the guides takes about 1 hour 45 minutes at 12 threads, and the
 sign-off run 1 hour 50 minutes, so the next run of the stage starts at the
 beginning of a session.

@@ -135,11 +135,14 @@ foreach net [$block getNets] {
   incr split
 }
 puts "eco: $split clock nets split"
-# Every net is routed again below, so the repair keeps margins for the
-# routes' changes: 10% on slew and capacitance, 10 ps on setup, 8 ps on
-# hold. On the extracted routed database of run top-final-5, with margins
-# of 2%, 4 ps and 4 ps, 23 slew violations were left after the repair.
-repair_design -slew_margin 10 -cap_margin 10
+# Every net is routed again below, so setup and hold keep margins for the
+# routes' changes (10 and 8 ps). Slew and capacitance keep 2%: with 10%
+# the repair put 298 buffers on the spine and leg nets, 161 of them in
+# pair 0's fetch strips, where the route was already tightest, and the
+# route did not converge (run top-final-6); with 2%, 114 and 44. The slews
+# it then leaves (23) are on nets that it buffered, whose driving segment
+# keeps the whole routed net's parasitics until extracted again.
+repair_design -slew_margin 2 -cap_margin 2
 repair_timing -setup -setup_margin 10 -repair_tns 100
 # The kit's delay cells (HB1 to HB4, barred by the platform's *xp* rule) are
 # freed for hold alone: with buffers only, 3,256 of them did not fit beside
@@ -148,7 +151,7 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 repair_timing -hold -hold_margin 8 -allow_setup_violations -repair_tns 100
 set_dont_use $dont_use
 # the hold buffers' loads, repaired again
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 2 -cap_margin 2
 eco_summary repaired
 report_check_types -max_slew -violators -max_count 30 -no_line_splits
 eco_clock_pin_slew
