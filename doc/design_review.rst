@@ -211,7 +211,9 @@ here.
      - Electrical check of the top's sign-off run (run ``top-final-5``):
        143 pins over the limit at SS, worst 522 ps, against 994 at 925 ps.
        The ECO stage's repair on the extracted route leaves 23 by its own
-       count, but its route has not finished; open in ``signoff/pending``
+       count, on nets with stale parasitics. With 10% margins it left 3 but
+       crowded pair 0's strips, and its route did not converge (run
+       ``top-final-6``); open in ``signoff/pending``
    * - H
      - Four fifths of the 2,441 router violations lay at the top of pair 2's
        left fetch strip (run ``top-final-3``). The pair stages' registers,
