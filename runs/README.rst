@@ -254,6 +254,17 @@ standard-cell area.
      - not run
      - n/a
      - `top-final-6.rst <top-final-6.rst>`_
+   * - ``tile-final-6``
+     - 13b8e32
+     - sign-off of ``tile-final-4``'s layout with the tile testbench as an
+       extra bench, SIGNOFF PASS, then the release bars, SIGNOFF PASS
+     - +32.9 extracted
+     - 0
+     - +3.9 extracted
+     - 0
+     - 0 judged markers
+     - 4,205
+     - `tile-final-6.rst <tile-final-6.rst>`_
    * - ``function-1``
      - 7b702c7
      - bench, coverage, mutants
