@@ -183,7 +183,7 @@ top-congestion: $(TOP)/reports/channel_congestion.rpt
 top-cts: $(TOP)/cts.odb
 top-repair: $(TOP)/repaired.odb
 top-detail: $(TOP)/detail.odb
-top-eco: $(TOP)/eco.odb
+top-eco: $(TOP)/eco2.odb
 top-final: $(TOP)/final/final.gds
 top-views: $(TOP_VIEWS)
 
@@ -262,14 +262,27 @@ $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(OPENROAD) flow/te_top/eco_extract.tcl 2>&1 | tee $(TOP)/logs/eco_extract.log
 	$(OPENROAD) flow/te_top/eco.tcl 2>&1 | tee $(TOP)/logs/eco.log
 
-# TOP_ECO=1 puts the ECO stage between the detailed route and fill. On the
-# routed database of run top-final-5 its incremental route stopped with
-# DRT-1231, and its route of every net from the guides left 4,389
-# violations after round 5 against 277 in the detail stage (run
-# top-final-6), so by default the detailed route is filled and streamed as
-# it is.
-TOP_ECO ?= 0
-TOP_FINAL_INPUT := $(if $(filter 1,$(TOP_ECO)),$(TOP)/eco.odb,$(TOP)/detail.odb)
+# a second round on the first's extracted route: names, slew, capacitance
+# and hold, with every wire kept but those of the nets it changes and of
+# the first round's router markers
+$(TOP)/eco2.stamp: $(TOP)/eco.odb $(TILE_VIEWS) FORCE
+	$(call stamp,$(TOP)/eco.odb $(TOP)/reports/eco_drc.rpt $(TILE_VIEWS) flow/te_top/eco2_extract.tcl flow/te_top/eco2.tcl flow/te_top/eco_port_skew.tcl $(ROUTE_SCRIPTS) $(KIT) $(TOP_FLOW))
+
+$(TOP)/eco2.odb: THREADS := $(TOP_ROUTE_THREADS)
+$(TOP)/eco2.odb: $(TOP)/eco2.stamp
+	$(OPENROAD) flow/te_top/eco2_extract.tcl 2>&1 | tee $(TOP)/logs/eco2_extract.log
+	$(OPENROAD) flow/te_top/eco2.tcl 2>&1 | tee $(TOP)/logs/eco2.log
+
+# The ECO stages run between the detailed route and fill (TOP_ECO=0 skips
+# them). On the routed database of run top-final-5 the first stage's
+# incremental route stopped with DRT-1231, so it routes every net again from
+# the guides; with the repair's slew and capacitance margins at 2% that
+# route converged to 5 violations after round 24, against 55 after the
+# detail stage's round 16 (run top-final-7). With 10% margins it did not
+# converge (run top-final-6). The second stage mends what the first one's
+# route left (run top-final-7).
+TOP_ECO ?= 1
+TOP_FINAL_INPUT := $(if $(filter 1,$(TOP_ECO)),$(TOP)/eco2.odb,$(TOP)/detail.odb)
 
 $(TOP)/final.stamp: $(TOP_FINAL_INPUT) FORCE
 	$(call stamp,$(TOP_FINAL_INPUT) flow/te_top/final.tcl $(KIT) flow/scripts/checks.tcl flow/scripts/reports.tcl)

@@ -193,9 +193,10 @@ here.
      - Clock and slack checks of the top's sign-off run on the routed,
        extracted layout (run ``top-final-5``): hold -17.8 ps at SS and
        -19.7 ps at FF at 58 endpoints, against -113.4 and -97.8 ps at 905
-       (run ``top-final-3``); setup -62.1 ps. Port skew still fails, now on
-       the early side (``u_root``'s registers, 93.2 ps at SS), and one
-       ``cfg_clk`` pin's slew (103.6 ps at TT); open in ``signoff/pending``
+       (run ``top-final-3``); setup -62.1 ps. After the ECO stage (item L)
+       the clock check passes: port skew 33.2 ps at SS against 44.6 ps,
+       clock-pin slew 56.7 ps at TT against 60 ps (run ``top-final-7``).
+       Hold there fails at 5 endpoints, -11.6 ps at FF (item N)
    * - G
      - Repair ran at the clock tree stage only, so the leg's and the returns'
        long nets were never buffered on their routed lengths. 994 pins
@@ -213,7 +214,12 @@ here.
        The ECO stage's repair on the extracted route leaves 23 by its own
        count, on nets with stale parasitics. With 10% margins it left 3 but
        crowded pair 0's strips, and its route did not converge (run
-       ``top-final-6``); open in ``signoff/pending``
+       ``top-final-6``). With 2% its route converged to 5 violations and
+       the sign-off run found 40 pins over at SS, worst 701 ps, on nets
+       whose routes the ECO's route of every net laid anew (run
+       ``top-final-7``). A second ECO stage repairs those on the extracted
+       ECO route (``flow/te_top/eco2.tcl``), not yet signed off; open in
+       ``signoff/pending``
    * - H
      - Four fifths of the 2,441 router violations lay at the top of pair 2's
        left fetch strip (run ``top-final-3``). The pair stages' registers,
@@ -269,11 +275,11 @@ here.
      - The ECO stage pulls every stripe end nearer than 0.404 um to a
        tile's side back to that distance, with its via, and takes up the
        nets on the tile pins beside it (``flow/te_top/eco_stripe_ends.tcl``;
-       16 ends at tile 6). Not yet on a routed layout, since the ECO's
-       route has not finished; the floorplan's grid should keep the
-       distance itself when the top is built again
-     - Routing, DRC and LVS of the top's sign-off run (open in
-       ``signoff/pending``)
+       16 ends at tile 6). The floorplan's grid should keep the distance
+       itself when the top is built again
+     - Routing, DRC and LVS of the top's sign-off run on the ECO's route
+       (run ``top-final-7``): no router marker, DRC marker or short left at
+       tile 6's pin edge, DRC passes on the windows drawn
    * - L
      - The ECO stage held the port registers to the mean of their own clock
        arrivals (705.7 ps at SS in its timer) and left the scan ports out.
@@ -292,5 +298,30 @@ here.
        early registers. In its timer the port registers then lie 35.0 ps
        before to 23.2 ps after the mean, none beyond the limit (run
        ``top-final-6``)
-     - Clock check of the top's sign-off run (open until the ECO stage's
-       route is finished)
+     - Clock check of the top's sign-off run (run ``top-final-7``): port
+       skew 33.2 ps at SS, 24.8 ps at TT, 19.0 ps at FF, passes
+   * - M
+     - The ECO stage names each port register's clock delay buffer and its
+       output net alike (``port_clock_delay_0`` to ``_9``). The layout's
+       netlist then declares ten names as both a net and an instance, which
+       Verilog readers refuse, and the SPEF's nodes of those nets read as
+       the instances' pins. Seven checks of the top's sign-off run could not
+       read the netlist, 9 nets had no full parasitics, and the project's
+       scan shift and flat timing checks failed on it (run ``top-final-7``)
+     - Serious
+     - The second ECO stage renames every net that shares an instance's
+       name, adding ``_net`` (10 nets on the route of ``top-final-7``)
+     - Not yet signed off: the next sign-off run of the top reads the
+       second ECO stage's database
+   * - N
+     - The ECO stage splits a ``cfg_clk`` net whose far sinks see too much
+       slew, behind a new buffer. Its hold repair then timed the new branch
+       without parasitics, and the routed branch clocked five ``u_cfg``
+       capture registers 28 ps later at FF: hold -11.6 ps at FF and -5.4 ps
+       at TT (run ``top-final-7``)
+     - Moderate
+     - The second ECO stage repairs hold on the extraction of the ECO's
+       route, where the split branch has its parasitics: +8.0 ps in its
+       timer, which agreed with the sign-off run before its repair (-11.6
+       ps at FF)
+     - Not yet signed off: slack check of the next sign-off run

@@ -265,6 +265,19 @@ standard-cell area.
      - 0 judged markers
      - 4,205
      - `tile-final-6.rst <tile-final-6.rst>`_
+   * - ``top-final-7``
+     - ee46a28 (ECO stage) on the detailed route of ``top-final-5``; tile
+       views of 41dbd94
+     - ECO stage with 2% slew margins, route of every net (5 violations
+       after round 24), fill, GDS, complete sign-off run, recorded
+     - +15.3 extracted
+     - 0
+     - -11.6 at FF extracted (5 endpoints)
+     - n/a
+     - 0 judged DRC markers on 456 windows; 5 router violations, 2 LVS
+       shorts
+     - 7,806 by the sign-off command's cell_area_um2 (7,760 in ``top-final-5``)
+     - `top-final-7.rst <top-final-7.rst>`_
    * - ``function-1``
      - 7b702c7
      - bench, coverage, mutants
