@@ -25,7 +25,7 @@ CELL_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 
 .PHONY: all check ci-tile check-tile check-top signoff signoff-tile signoff-top pictures \
 	tile-synth tile-floorplan tile-place tile-route tile-congestion tile-abstract \
-	top-synth top-floorplan top-place top-cts top-repair top-route top-congestion top-detail top-eco top-final top-views
+	top-synth top-floorplan top-place top-cts top-repair top-route top-congestion top-detail top-eco top-eco2 top-final top-views
 .PHONY: FORCE
 .DELETE_ON_ERROR:
 
@@ -183,7 +183,8 @@ top-congestion: $(TOP)/reports/channel_congestion.rpt
 top-cts: $(TOP)/cts.odb
 top-repair: $(TOP)/repaired.odb
 top-detail: $(TOP)/detail.odb
-top-eco: $(TOP)/eco2.odb
+top-eco: $(TOP)/eco.odb
+top-eco2: $(TOP)/eco2.odb
 top-final: $(TOP)/final/final.gds
 top-views: $(TOP_VIEWS)
 
@@ -273,16 +274,18 @@ $(TOP)/eco2.odb: $(TOP)/eco2.stamp
 	$(OPENROAD) flow/te_top/eco2_extract.tcl 2>&1 | tee $(TOP)/logs/eco2_extract.log
 	$(OPENROAD) flow/te_top/eco2.tcl 2>&1 | tee $(TOP)/logs/eco2.log
 
-# The ECO stages run between the detailed route and fill (TOP_ECO=0 skips
-# them). On the routed database of run top-final-5 the first stage's
-# incremental route stopped with DRT-1231, so it routes every net again from
-# the guides; with the repair's slew and capacitance margins at 2% that
-# route converged to 5 violations after round 24, against 55 after the
-# detail stage's round 16 (run top-final-7). With 10% margins it did not
-# converge (run top-final-6). The second stage mends what the first one's
-# route left (run top-final-7).
+# The ECO stages run between the detailed route and fill: TOP_ECO=1 (the
+# default) the first, TOP_ECO=2 both, TOP_ECO=0 none. On the routed
+# database of run top-final-5 the first stage's incremental route stopped
+# with DRT-1231, so it routes every net again from the guides; with the
+# repair's slew and capacitance margins at 2% that route converged to 5
+# violations after round 24, against 55 after the detail stage's round 16
+# (run top-final-7). With 10% margins it did not converge (run
+# top-final-6). The second stage mends what the first one's route left,
+# but its route with the other wires kept did not converge (6,412
+# violations after round 3, run top-final-7), so it is not the default.
 TOP_ECO ?= 1
-TOP_FINAL_INPUT := $(if $(filter 1,$(TOP_ECO)),$(TOP)/eco2.odb,$(TOP)/detail.odb)
+TOP_FINAL_INPUT := $(if $(filter 2,$(TOP_ECO)),$(TOP)/eco2.odb,$(if $(filter 1,$(TOP_ECO)),$(TOP)/eco.odb,$(TOP)/detail.odb))
 
 $(TOP)/final.stamp: $(TOP_FINAL_INPUT) FORCE
 	$(call stamp,$(TOP_FINAL_INPUT) flow/te_top/final.tcl $(KIT) flow/scripts/checks.tcl flow/scripts/reports.tcl)

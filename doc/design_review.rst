@@ -218,8 +218,8 @@ here.
        the sign-off run found 40 pins over at SS, worst 701 ps, on nets
        whose routes the ECO's route of every net laid anew (run
        ``top-final-7``). A second ECO stage repairs those on the extracted
-       ECO route (``flow/te_top/eco2.tcl``), not yet signed off; open in
-       ``signoff/pending``
+       ECO route (``flow/te_top/eco2.tcl``), but its route did not
+       converge; open in ``signoff/pending``
    * - H
      - Four fifths of the 2,441 router violations lay at the top of pair 2's
        left fetch strip (run ``top-final-3``). The pair stages' registers,
@@ -311,8 +311,8 @@ here.
      - Serious
      - The second ECO stage renames every net that shares an instance's
        name, adding ``_net`` (10 nets on the route of ``top-final-7``)
-     - Not yet signed off: the next sign-off run of the top reads the
-       second ECO stage's database
+     - Not yet on a layout: the second ECO stage's route did not converge
+       (run ``top-final-7``); open in ``signoff/pending``
    * - N
      - The ECO stage splits a ``cfg_clk`` net whose far sinks see too much
        slew, behind a new buffer. Its hold repair then timed the new branch
@@ -324,4 +324,5 @@ here.
        route, where the split branch has its parasitics: +8.0 ps in its
        timer, which agreed with the sign-off run before its repair (-11.6
        ps at FF)
-     - Not yet signed off: slack check of the next sign-off run
+     - Not yet on a layout: the second ECO stage's route did not converge
+       (run ``top-final-7``); open in ``signoff/pending``

@@ -269,7 +269,8 @@ standard-cell area.
      - ee46a28 (ECO stage) on the detailed route of ``top-final-5``; tile
        views of 41dbd94
      - ECO stage with 2% slew margins, route of every net (5 violations
-       after round 24), fill, GDS, complete sign-off run, recorded
+       after round 24), fill, GDS, complete sign-off run, recorded; second
+       ECO stage repaired, its route stopped in round 4 (6,412 after round 3)
      - +15.3 extracted
      - 0
      - -11.6 at FF extracted (5 endpoints)

@@ -220,7 +220,41 @@ route once did. Its timer agreed with the sign-off run before its repair:
      - -35.7 to +23.1 ps
      - unchanged
 
-It changed 300 cells and took up the wires of 228 nets.
+It changed 300 cells and took up the wires of 228 nets. Its incremental
+global route took up more: 1,429 of 47,640 nets had no wire when the
+detailed route began (292 of them new), against 520 that the stage itself
+named. The detailed route (12 threads, started at once, with no DRT-1231)
+did not converge as the first stage's route of every net had:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - First ECO stage, every net from the guides
+     - Second ECO stage, kept wires
+   * - 0
+     - 21,879
+     - 23,015
+   * - 1
+     - 5,762
+     - 8,321
+   * - 2
+     - 5,352
+     - 7,133
+   * - 3
+     - 848
+     - 6,412 (19 minutes, against 7)
+
+It was stopped during round 4 (6,150 at 80%), 1 hour 30 minutes in, and
+has no routed database. Round 0 found more violations on a route that kept
+about 46,000 nets' wires than the first stage found with none kept, so the
+kept wires themselves are in the way of the new ones; where, the router's
+log does not say, since it writes its markers only at the end. Not yet
+tried: writing the markers of an early round
+(``-drc_report_iter_step``) to see where they lie, routing the changed
+nets without the incremental global route, or routing every net from the
+guides as the first stage does, which converged once and whose new routes
+would again want a repair.
 
 What is open
 ------------
@@ -228,5 +262,6 @@ What is open
 The layout of this run is not signed off. Routing (5), LVS (2 shorts),
 slew, capacitance, hold at TT and FF, parasitics and the seven checks that
 read the netlist stay in ``signoff/pending`` with this run's figures. The
-second ECO stage's route is recorded above, and the next complete
-run is from its database.
+second ECO stage's repair fixes the names, the hold misses and the slews
+in its own timer, but its route did not converge and was stopped, so no
+layout carries those fixes yet.
