@@ -267,7 +267,7 @@ $(TOP)/eco.odb: $(TOP)/eco.stamp
 # and hold, with every wire kept but those of the nets it changes and of
 # the first round's router markers
 $(TOP)/eco2.stamp: $(TOP)/eco.odb $(TILE_VIEWS) FORCE
-	$(call stamp,$(TOP)/eco.odb $(TOP)/reports/eco_drc.rpt $(TILE_VIEWS) flow/te_top/eco2_extract.tcl flow/te_top/eco2.tcl flow/te_top/eco_port_skew.tcl $(ROUTE_SCRIPTS) $(KIT) $(TOP_FLOW))
+	$(call stamp,$(TOP)/eco.odb $(TILE_VIEWS) flow/te_top/eco2_extract.tcl flow/te_top/eco2.tcl flow/te_top/eco_port_skew.tcl $(ROUTE_SCRIPTS) $(KIT) $(TOP_FLOW))
 
 $(TOP)/eco2.odb: THREADS := $(TOP_ROUTE_THREADS)
 $(TOP)/eco2.odb: $(TOP)/eco2.stamp

@@ -1,6 +1,6 @@
-# second ECO round on the routed top: names, slew, capacitance and hold on
-# the extracted route of the first ECO stage (eco.tcl), with every wire
-# kept but those of the nets it changes
+# second ECO round on the routed top: names, drive, slew, capacitance and
+# hold on the extracted route of the first ECO stage (eco.tcl), then every
+# net routed again from the guides
 #
 # The first ECO stage routes every net again from the guides, so its own
 # repair was judged on the detail stage's routes, and the nets that its
@@ -69,25 +69,113 @@ source flow/te_top/eco_port_skew.tcl
 set port_regs [eco_port_registers $block]
 eco_port_spread $port_regs before
 
-# Every cell's master and place are noted, so that the nets of new, resized
-# and moved cells alone are rerouted.
+# Every cell's master and place are noted, so that new, resized and moved
+# cells are legalised and counted.
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
 
-# Slew and capacitance keep 10% here, against 2% in the first ECO stage:
-# these nets alone are routed again, beside kept wires, whereas there every
-# net was, and each buffer the repair adds in pair 0's fetch strips made
-# that route harder (run top-final-6). A new buffer's net is routed anew,
-# so its extracted parasitics here are those of the whole old net.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# Drive of nets near the slew limit
+# Every net is routed again below, and the first ECO stage's route of every
+# net showed how far a route can move: 17 of the 40 pins over the limit in
+# its sign-off run were on nets that its repair had judged within it (the
+# scan flop cw_weight[89] of fetch unit 1, an SDFHx1, then drove 47.7 fF
+# through a detour in pair 0's fetch strips, 701 ps). So a driver whose
+# sinks see more than 90% of the limit on this route is given about twice
+# its drive, in the same family and threshold voltage, before the repair
+# below. A stronger driver adds no cell and no pin in strips where each
+# buffer made the route harder (run top-final-6). On the extracted route
+# of top-final-7, 187 nets were over 288 ps.
+set drive_threshold 288.0
+set library_sizes [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {![regexp {^([A-Z0-9]+)x([0-9]+)(p[0-9]+)?(f?)_ASAP7_75t_([A-Z]+)$} $name match family whole fraction f vt]} continue
+    set barred 0
+    foreach pattern $dont_use {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {$barred} continue
+    set size [expr {$whole + ($fraction eq "" ? 0.0 : "0.[string range $fraction 1 end]")}]
+    dict lappend library_sizes $family,$vt [list $size $master]
+  }
+}
+proc eco_stronger {master} {
+  upvar #0 library_sizes library_sizes
+  if {![regexp {^([A-Z0-9]+)x([0-9]+)(p[0-9]+)?(f?)_ASAP7_75t_([A-Z]+)$} [$master getName] match family whole fraction f vt]} {
+    return NULL
+  }
+  if {![dict exists $library_sizes $family,$vt]} {
+    return NULL
+  }
+  set size [expr {$whole + ($fraction eq "" ? 0.0 : "0.[string range $fraction 1 end]")}]
+  set best NULL
+  set larger {}
+  foreach item [lsort -real -index 0 [dict get $library_sizes $family,$vt]] {
+    lassign $item other candidate
+    if {$other > $size} {
+      lappend larger $item
+    }
+  }
+  foreach item $larger {
+    if {[lindex $item 0] >= 2 * $size} {
+      return [lindex $item 1]
+    }
+  }
+  if {[llength $larger] > 0} {
+    return [lindex [lindex $larger end] 1]
+  }
+  return NULL
+}
+set upsized 0
+set kept 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$driver eq "" || $worst <= $drive_threshold} continue
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set stronger [eco_stronger $master]
+  if {$stronger eq "NULL" || ![$inst swapMaster $stronger]} {
+    incr kept
+    puts [format "eco2: %s (%s) drives %s at %.1f ps, no stronger cell" [$inst getName] [$master getName] [$net getName] $worst]
+    continue
+  }
+  incr upsized
+  puts [format "eco2: %s %s to %s, %s at %.1f ps" [$inst getName] [$master getName] [$stronger getName] [$net getName] $worst]
+}
+puts "eco2: $upsized drivers of nets over $drive_threshold ps given twice the drive, $kept without a stronger cell"
+eco_summary upsized
+
+# Slew and capacitance keep 2%, as in the first ECO stage, whose route
+# converged with them; with 10% here the repair put 190 of its 245 buffers
+# in pair 0's fetch strips (run top-final-7), as it had in run top-final-6,
+# whose route did not converge. A new buffer's net is routed anew, so its
+# extracted parasitics here are those of the whole old net. Setup keeps
+# 10 ps for the route's changes, hold 8 ps.
+repair_design -slew_margin 2 -cap_margin 2
+repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 8 -allow_setup_violations -repair_tns 100
 set_dont_use $dont_use
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 2 -cap_margin 2
 eco_summary repaired
 report_check_types -max_slew -max_capacitance -violators -max_count 60 -no_line_splits
 eco_port_spread $port_regs after
@@ -129,102 +217,31 @@ foreach inst [$block getInsts] {
 }
 puts "eco2: [llength $changed] new, resized or moved cells"
 
-# wires taken up: every net with a pin on a changed cell, and the nets that
-# the first ECO stage's router left markers on
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-set markers 0
-set f [open build/te_top/reports/eco_drc.rpt]
-foreach line [split [read $f] "\n"] {
-  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "eco2: net $name of the router's markers not found"
-    }
-    if {![$net isSpecial]} {
-      dict set nets [$net getName] $net
-      incr markers
-    }
-  }
-}
-close $f
-puts "eco2: $markers nets named in the first ECO stage's router markers"
-set wires 0
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr wires
-  }
-}
-puts "eco2: wires of $wires nets taken up for rerouting"
 global_route -end_incremental
 check_placement -verbose
 write_db build/te_top/eco2_placed.odb
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
-# The router can stop with DRT-1231 (a pin without an access point) on a
-# cell that this stage did not touch, as the first ECO stage's incremental
-# route did on the routed database of run top-final-5. Each attempt's
-# messages go to a log of their own, read back here: the wires of every net
-# on the named cell and on the cells within 1 um of it are taken up, and the
-# route is tried again, at most four times.
-set route_log build/te_top/logs/eco2_route.log
-for {set attempt 1} {1} {incr attempt} {
-  utl::redirectFileBegin $route_log.$attempt
-  set failed [catch {
-    detailed_route -droute_end_iter 24 -output_drc build/te_top/reports/eco2_drc.rpt -verbose 1
-  } message]
-  utl::redirectFileEnd
-  set log [open $route_log.$attempt]
-  set text [read $log]
-  close $log
-  puts [join [lrange [split [string trimright $text] "\n"] end-39 end] "\n"]
-  if {!$failed} {
-    break
+# Every signal and clock net is routed again from the guides, as in the
+# first ECO stage. Its incremental route, with the wires of the changed
+# nets alone taken up (228 nets; the global router's incremental pass took
+# up 1,429), did not converge: 23,015, 8,321, 7,133 and 6,412 violations
+# after rounds 0 to 3 (run top-final-7), where the route of every net had
+# 21,879, 5,762, 5,352 and 848. The router's rounds 0 to 2 leave kept wires
+# alone, and on the routed database of run top-final-5 an incremental route
+# stalled at 4,358 violations after round 5. Rounds up to 40: the first ECO
+# stage went from 33 violations after round 16 to 5 after round 24, and the
+# router stops early at none.
+set taken 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr taken
   }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {$attempt >= 4 || [llength $pins] == 0} {
-    error "eco2: detailed route failed ($message), see $route_log.$attempt"
-  }
-  set taken 0
-  foreach {match pin_name} $pins {
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-      error "eco2: pin $pin_name from the router's message not found"
-    }
-    set box [[$iterm getInst] getBBox]
-    set x1 [expr {[$box xMin] - 1000}]
-    set y1 [expr {[$box yMin] - 1000}]
-    set x2 [expr {[$box xMax] + 1000}]
-    set y2 [expr {[$box yMax] + 1000}]
-    foreach inst [$block getInsts] {
-      set b [$inst getBBox]
-      if {[$b xMax] < $x1 || [$b xMin] > $x2 || [$b yMax] < $y1 || [$b yMin] > $y2} continue
-      if {[[$inst getMaster] isBlock]} continue
-      foreach other [$inst getITerms] {
-        set net [$other getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-          incr taken
-        }
-      }
-    }
-    puts "eco2: route attempt $attempt stopped on DRT-1231 at $pin_name"
-  }
-  puts "eco2: wires of $taken nets on and beside those cells taken up"
 }
+puts "eco2: wires of all $taken routed nets taken up; detailed route from the guides"
+detailed_route -droute_end_iter 40 -output_drc build/te_top/reports/eco2_drc.rpt -verbose 1
 write_db build/te_top/eco2.odb
