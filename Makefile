@@ -263,9 +263,8 @@ $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(OPENROAD) flow/te_top/eco_extract.tcl 2>&1 | tee $(TOP)/logs/eco_extract.log
 	$(OPENROAD) flow/te_top/eco.tcl 2>&1 | tee $(TOP)/logs/eco.log
 
-# a second round on the first's extracted route: names, slew, capacitance
-# and hold, with every wire kept but those of the nets it changes and of
-# the first round's router markers
+# a second round on the first's extracted route: names, drive, slew,
+# capacitance and hold, then every net routed again from the guides
 $(TOP)/eco2.stamp: $(TOP)/eco.odb $(TILE_VIEWS) FORCE
 	$(call stamp,$(TOP)/eco.odb $(TILE_VIEWS) flow/te_top/eco2_extract.tcl flow/te_top/eco2.tcl flow/te_top/eco_port_skew.tcl $(ROUTE_SCRIPTS) $(KIT) $(TOP_FLOW))
 
@@ -274,17 +273,17 @@ $(TOP)/eco2.odb: $(TOP)/eco2.stamp
 	$(OPENROAD) flow/te_top/eco2_extract.tcl 2>&1 | tee $(TOP)/logs/eco2_extract.log
 	$(OPENROAD) flow/te_top/eco2.tcl 2>&1 | tee $(TOP)/logs/eco2.log
 
-# The ECO stages run between the detailed route and fill: TOP_ECO=1 (the
-# default) the first, TOP_ECO=2 both, TOP_ECO=0 none. On the routed
+# The ECO stages run between the detailed route and fill: TOP_ECO=2 (the
+# default) both, TOP_ECO=1 the first, TOP_ECO=0 none. On the routed
 # database of run top-final-5 the first stage's incremental route stopped
 # with DRT-1231, so it routes every net again from the guides; with the
 # repair's slew and capacitance margins at 2% that route converged to 5
 # violations after round 24, against 55 after the detail stage's round 16
 # (run top-final-7). With 10% margins it did not converge (run
-# top-final-6). The second stage mends what the first one's route left,
-# but its route with the other wires kept did not converge (6,412
-# violations after round 3, run top-final-7), so it is not the default.
-TOP_ECO ?= 1
+# top-final-6). The second stage mends what the first one's route left
+# (names, hold, slew); its route with the other wires kept did not
+# converge (run top-final-7), its route of every net did (run top-final-8).
+TOP_ECO ?= 2
 TOP_FINAL_INPUT := $(if $(filter 2,$(TOP_ECO)),$(TOP)/eco2.odb,$(if $(filter 1,$(TOP_ECO)),$(TOP)/eco.odb,$(TOP)/detail.odb))
 
 $(TOP)/final.stamp: $(TOP_FINAL_INPUT) FORCE

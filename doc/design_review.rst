@@ -4,7 +4,7 @@ Maesteg-TE design review
 The plan was reviewed against the requirements before design work began,
 with each finding shown by a failing case worked by hand. The findings
 R1 to R11 came from that review. Cases A to E came from reading the corrected
-plan against its own rules. Items F to L came from the top's layout runs and
+plan against its own rules. Items F to O came from the top's layout runs and
 the hand-off views. The specification and the interface manual
 contain all fixes below.
 
@@ -326,3 +326,20 @@ here.
        ps at FF)
      - Not yet on a layout: the second ECO stage's route did not converge
        (run ``top-final-7``); open in ``signoff/pending``
+   * - O
+     - The top's ``scan_in`` ports 0 to 15 run from their input buffers
+       straight to the tiles' ``scan_in`` pins, across the die. The tile's
+       Liberty gives its input pins no slew limit, so the timer checks no
+       slew there: on the extracted route of the first ECO stage the slew
+       at those pins reached 1,434 ps at SS (``scan_in[2]``, ``BUFx4``),
+       far beyond the table range of the tile's views, while the sign-off
+       command's electrical check, which reads the same limits, passed
+       them (run ``top-final-7``)
+     - Moderate
+     - The second ECO stage gives every driver whose sinks see more than
+       288 ps (90% of the cells' limit) twice its drive, the 16 input
+       buffers of ``scan_in`` among its 186 drivers. The tile's views
+       should carry a slew limit on their input pins when the tile is
+       built again, so that the timer checks these nets
+     - Not yet checked on a layout: no check of the sign-off command or
+       of the project reads the slew at a tile's pins
