@@ -12,10 +12,13 @@ at the bump sites. The ports and registers are given in the Maesteg-TE
 interface manual.
 
 The top is not signed off. Its final database is that of run
-``top-final-5``, whose sign-off run fails on routing, DRC, LVS, slack,
-electrical limits and clock skew, so every figure of the top below
-describes that database and will change with the next one. The tile's
-final database (run ``tile-final-4``) is signed off.
+``top-final-8``, whose sign-off run fails on routing and LVS (9 router
+violations and 4 shorts in the halo beside fetch unit 0's coded buffer)
+and on 11 slew violations at SS on long leg nets; setup, hold, clocks, DRC
+on the windows drawn, IR drop and power pass. The tables of pins, clocks
+and scan below describe that database; the power tables describe that of
+``top-final-5``. Every figure of the top will change with the next
+database. The tile's final database (run ``tile-final-4``) is signed off.
 
 The tables of measured figures are generated from the final databases and
 sign-off reports (see `Regenerating the figures`_), and each names the run
@@ -264,12 +267,15 @@ in total with which the sign-off run computes the IR drop.
 Known limits
 ------------
 
-* The top is not signed off. Its database of run ``top-final-5`` has 55
-  routing violations, 24 DRC markers and 2 LVS shorts, most of them at
-  tile 6's pin edge, and misses setup (-62.1 ps), hold (-17.8 ps at SS),
-  slew (143 pins at SS) and port skew (93.2 ps at SS), as listed with
-  figures in the project's pending list. Every top figure here describes
-  that database.
+* The top is not signed off. Its database of run ``top-final-8`` has 9
+  routing violations and 4 LVS shorts in the halo beside fetch unit 0's
+  coded buffer and 11 slew violations at SS on long leg nets, as listed
+  with figures in the project's pending list. The power tables were
+  measured on the database of ``top-final-5``, which missed setup, hold,
+  slew and port skew.
+* The tile's Liberty views give its input pins no slew limit, so the slew
+  at the tiles' ``scan_in`` pins, which the top's ``scan_in`` ports drive
+  across the die, is checked by no timer (design review item O).
 * The SRAM timing views are typical only. Every slow-corner figure that
   rests on them, in the Liberty views and in the top's timing, is an
   estimate with a 10% derate.

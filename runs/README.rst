@@ -279,6 +279,20 @@ standard-cell area.
        shorts
      - 7,806 by the sign-off command's cell_area_um2 (7,760 in ``top-final-5``)
      - `top-final-7.rst <top-final-7.rst>`_
+   * - ``top-final-8``
+     - 1470871 (second ECO stage) on the route of ``top-final-7``; tile
+       views of 41dbd94
+     - second ECO stage: names, 186 drivers given twice the drive, repair
+       with 2% margins, route of every net (9 violations after round 40),
+       fill, GDS, complete sign-off run, recorded
+     - +12.0 extracted
+     - 0
+     - +4.6 at FF extracted
+     - n/a
+     - 0 judged DRC markers on the windows drawn; 9 router violations, 4
+       LVS shorts
+     - AREA
+     - `top-final-8.rst <top-final-8.rst>`_
    * - ``function-1``
      - 7b702c7
      - bench, coverage, mutants

@@ -1,6 +1,6 @@
-.. written by flow/integration/clocks.py (make integration-figures) from run ``top-final-5``, ``build/te_top/final/final.odb`` (sha256 501e15fe5377); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile views ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a), ``build/te_tile/views/te_tile_ff.lib`` (sha256 f82cec3a85ed)
+.. written by flow/integration/clocks.py (make integration-figures) from run ``top-final-8``, ``build/te_top/final/final.odb`` (sha256 1d10299df866); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile views ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a), ``build/te_tile/views/te_tile_ff.lib`` (sha256 f82cec3a85ed)
 
-From run ``top-final-5``, ``build/te_top/final/final.odb`` (sha256 501e15fe5377); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile views ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a), ``build/te_tile/views/te_tile_ff.lib`` (sha256 f82cec3a85ed):
+From run ``top-final-8``, ``build/te_top/final/final.odb`` (sha256 1d10299df866); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile views ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a), ``build/te_tile/views/te_tile_ff.lib`` (sha256 f82cec3a85ed):
 
 .. list-table::
    :header-rows: 1
@@ -20,73 +20,73 @@ From run ``top-final-5``, ``build/te_top/final/final.odb`` (sha256 501e15fe5377)
      - registers
      - 11,153
      - SS
-     - 591
-     - 690
+     - 595
+     - 686
      - 723
-     - 684
+     - 682
    * - ``te_top``
      - ``core_clk``
      - registers
      - 11,153
      - FF
-     - 370
-     - 424
-     - 454
-     - 424
+     - 374
+     - 422
+     - 448
+     - 422
    * - ``te_top``
      - ``core_clk``
      - SRAM clock pins
      - 17
      - SS
-     - 556
-     - 602
-     - 629
+     - 557
      - 600
+     - 629
+     - 599
    * - ``te_top``
      - ``core_clk``
      - SRAM clock pins
      - 17
      - FF
-     - 355
-     - 376
-     - 398
+     - 354
      - 375
+     - 392
+     - 374
    * - ``te_top``
      - ``core_clk``
      - tile clock pins
      - 8
      - SS
-     - 409
-     - 464
-     - 484
-     - 454
+     - 410
+     - 457
+     - 485
+     - 450
    * - ``te_top``
      - ``core_clk``
      - tile clock pins
      - 8
      - FF
-     - 272
-     - 292
-     - 310
-     - 293
+     - 273
+     - 291
+     - 304
+     - 290
    * - ``te_top``
      - ``cfg_clk``
      - registers
      - 328
      - SS
-     - 566
-     - 670
-     - 685
-     - 652
+     - 571
+     - 672
+     - 713
+     - 658
    * - ``te_top``
      - ``cfg_clk``
      - registers
      - 328
      - FF
-     - 361
-     - 440
-     - 452
-     - 425
+     - 365
+     - 442
+     - 472
+     - 430
    * - ``te_tile``
      - ``core_clk``
      - registers, from the tile's own pin
@@ -110,16 +110,16 @@ From run ``top-final-5``, ``build/te_top/final/final.odb`` (sha256 501e15fe5377)
      - registers in the tiles, both trees
      - 31,048
      - SS
-     - 644
+     - 645
      - 
-     - 745
-     - 702
+     - 746
+     - 698
    * - ``te_top``
      - ``core_clk``
      - registers in the tiles, both trees
      - 31,048
      - FF
-     - 407
+     - 408
      - 
-     - 467
-     - 439
+     - 461
+     - 436

@@ -1,6 +1,6 @@
-.. written by flow/integration/scan.py (make integration-figures) from run ``top-final-5``, ``build/te_top/final/final.odb`` (sha256 501e15fe5377); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile view ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a)
+.. written by flow/integration/scan.py (make integration-figures) from run ``top-final-8``, ``build/te_top/final/final.odb`` (sha256 1d10299df866); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile view ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a)
 
-From run ``top-final-5``, ``build/te_top/final/final.odb`` (sha256 501e15fe5377); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile view ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a):
+From run ``top-final-8``, ``build/te_top/final/final.odb`` (sha256 1d10299df866); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile view ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a):
 
 .. list-table::
    :header-rows: 1
@@ -60,14 +60,14 @@ The top's 20 chains hold 42,529 flops, and the longest, of 3,718 flops, shifts t
      - Share of 10 ns
    * - scan flops of ``te_top``, from the top's ``scan_en``
      - 11,481
-     - 59 to 3,059
-     - 2,485
-     - 24.8%
+     - 59 to 3,074
+     - 2,506
+     - 25.1%
    * - clock gates of ``te_top``, from the top's ``scan_en``
      - 11
-     - 692 to 2,681
-     - 2,213
-     - 22.1%
+     - 692 to 2,700
+     - 2,240
+     - 22.4%
    * - scan flops of ``te_tile``, from the tile's ``scan_en``
      - 3,881
      - 28 to 1,114
@@ -80,16 +80,16 @@ The top's 20 chains hold 42,529 flops, and the longest, of 3,718 flops, shifts t
      - 9.7%
    * - ``scan_en`` pins of the eight tiles, from the top's ``scan_en``
      - 8
-     - 794 to 2,761
+     - 804 to 2,777
      - 
      - 
    * - scan flops of the eight tiles, from the top's ``scan_en``
      - 31,048
-     - 823 to 3,875
-     - 3,296
-     - 33.0%
+     - 832 to 3,891
+     - 3,321
+     - 33.2%
    * - clock gates of the eight tiles, from the top's ``scan_en``
      - 152
-     - 825 to 3,800
-     - 3,289
-     - 32.9%
+     - 835 to 3,816
+     - 3,315
+     - 33.2%
