@@ -217,9 +217,12 @@ here.
        ``top-final-6``). With 2% its route converged to 5 violations and
        the sign-off run found 40 pins over at SS, worst 701 ps, on nets
        whose routes the ECO's route of every net laid anew (run
-       ``top-final-7``). A second ECO stage repairs those on the extracted
-       ECO route (``flow/te_top/eco2.tcl``), but its route did not
-       converge; open in ``signoff/pending``
+       ``top-final-7``). A second ECO stage (``flow/te_top/eco2.tcl``)
+       gives drivers of nets over 90% of the limit twice their drive and
+       repairs on the extracted ECO route; its sign-off run found 11 pins
+       over at SS, worst 483 ps, all long leg nets whose wire sets their
+       slew and which need repeaters on their routed lengths (run
+       ``top-final-8``); open in ``signoff/pending``
    * - H
      - Four fifths of the 2,441 router violations lay at the top of pair 2's
        left fetch strip (run ``top-final-3``). The pair stages' registers,
@@ -238,7 +241,11 @@ here.
      - Global-route congestion report of the top (``make top-route``), run
        ``top-final-4``. In run ``top-final-5`` the detailed route converged
        to 55 violations, none at the top of pair 2 and 3 in pair 0's strip;
-       the rest is item K. LVS has 2 shorts (100 before)
+       the rest is item K. LVS has 2 shorts (100 before). Every
+       later route left markers in the 2 um halo beside fetch unit 0's
+       coded buffer (4 of 55, 5 of 5 and 7 of 9; runs ``top-final-5``,
+       ``top-final-7``, ``top-final-8``), where leg nets crossing the SRAM
+       on M6 come down; open in ``signoff/pending``
    * - I
      - The drop analysis counts each tile copy with the 7.219 mW of the
        tile's own sign-off run, an average over a run in which the tiles are
@@ -311,8 +318,10 @@ here.
      - Serious
      - The second ECO stage renames every net that shares an instance's
        name, adding ``_net`` (10 nets on the route of ``top-final-7``)
-     - Not yet on a layout: the second ECO stage's route did not converge
-       (run ``top-final-7``); open in ``signoff/pending``
+     - The top's sign-off run on the second ECO stage's layout (run
+       ``top-final-8``): every check that reads the netlist passes, no net
+       lacks parasitics, and the project's scan shift and flat timing
+       checks pass
    * - N
      - The ECO stage splits a ``cfg_clk`` net whose far sinks see too much
        slew, behind a new buffer. Its hold repair then timed the new branch
@@ -324,8 +333,9 @@ here.
        route, where the split branch has its parasitics: +8.0 ps in its
        timer, which agreed with the sign-off run before its repair (-11.6
        ps at FF)
-     - Not yet on a layout: the second ECO stage's route did not converge
-       (run ``top-final-7``); open in ``signoff/pending``
+     - Slack check of the top's sign-off run on the second ECO stage's
+       layout (run ``top-final-8``): hold +15.0 ps at SS, +11.7 ps at TT,
+       +4.6 ps at FF in both modes
    * - O
      - The top's ``scan_in`` ports 0 to 15 run from their input buffers
        straight to the tiles' ``scan_in`` pins, across the die. The tile's

@@ -121,7 +121,7 @@ between the SRAM and the strip's cells, and three M2 spacings between
 ``spine_data`` wires and the SRAM's obstruction at its edge; and two M4
 spacings between the buffered net ``net31206`` and tile 0's obstruction
 at x 86.6 um. The detailed route left 4 there, the first ECO stage 5, this
-one 9: three routes of the whole top, each with a different set of cells,
+one 7 (and 2 beside tile 0): three routes of the whole top, each with a different set of cells,
 have not cleared that halo, so its cause is the floorplan's (how many
 nets must come down beside that SRAM edge), and the fix belongs to the
 floorplan when the top is built again.
