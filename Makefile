@@ -146,7 +146,12 @@ $(TILE)/final.stamp: $(TILE)/eco.odb FORCE
 $(TILE)/final/final.odb $(TILE)/final/final.def $(TILE)/final/final.v &: $(TILE)/final.stamp
 	$(OPENROAD) flow/te_tile/final.tcl 2>&1 | tee $(TILE)/logs/final.log
 
-$(TILE)/final/final.gds: $(TILE)/final/final.def
+# The stream carries its date, so the tile's GDS is written again only when
+# the final stage's inputs change (its stamp), not when the DEF is merely
+# newer: in run top-final-8 a stream from the same database gave a new
+# file, which no passing run of the tile had judged (the top's levels
+# check).
+$(TILE)/final/final.gds: $(TILE)/final.stamp | $(TILE)/final/final.def
 	$(call stream,$(TILE)/final,te_tile,$(CELL_GDS))
 
 # hand-off views, one corner a session

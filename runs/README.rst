@@ -291,7 +291,7 @@ standard-cell area.
      - n/a
      - 0 judged DRC markers on the windows drawn; 9 router violations, 4
        LVS shorts
-     - AREA
+     - 7,816 by the sign-off command's cell_area_um2 (7,806 in ``top-final-7``)
      - `top-final-8.rst <top-final-8.rst>`_
    * - ``function-1``
      - 7b702c7

@@ -130,12 +130,22 @@ Sign-off run
 ------------
 
 ``signoff run signoff/te_top.toml -j 12 --record`` on the final database of
-this stage (``make top-final``), started at once with the pending list of
-``top-final-7``, so the eight checks that the name clash had stopped, and
-slack, fail only on their item "remove the pending row", which this commit
-does. The machine was shared with the project's own checks below, and the
-routing check's windows ran about four times as long as in
-``top-final-7``.
+this stage (``make top-final``), 1 hour 53 minutes, started at once with
+the pending list of ``top-final-7``. Its verdict: ``SIGNOFF FAIL te_top (not
+signed off): 16 passed; failed: gatesim, equiv, rtl, structure, crossings,
+power, ir, parasitics, slack, levels; open: routing, lvs, electrical``. Of
+these, the eight checks that the name clash had stopped, and slack, fail
+only on their item "remove the pending row", which this commit does.
+``levels`` failed because ``make top-final`` streamed the tile's GDS
+again from the same database: the stream is not byte for byte the same
+(its header carries the date), so no passing run of the tile had judged
+that file. The tile's sign-off run on that file (``signoff run
+signoff/te_tile.toml -j 12``, no record) then gave ``SIGNOFF PASS te_tile:
+28 passed``, and ``--only levels`` of the top after it passed. The
+Makefile now streams the tile again only when its final stage's inputs
+change. The machine
+was shared with the project's own checks below, and the routing check's
+windows ran about four times as long as in ``top-final-7``.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +221,8 @@ What is open
 
 The layout of this run is not signed off: routing (9 violations), LVS (4
 shorts) and slew (11 pins at SS) stay in ``signoff/pending`` with this
-run's figures. Every other class of the top's sign-off now passes on it.
+run's figures. A whole run with the pending list of this commit has not
+been made. Every other class of the top's sign-off now passes on it.
 The router's markers are for the floorplan to fix (fewer nets brought down
 beside fetch unit 0's coded buffer, or a wider halo there), the slews for a
 repeater stage on the routed lengths of the leg nets; both need another
