@@ -25,7 +25,7 @@ CELL_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 
 .PHONY: all check ci-tile check-tile check-top signoff signoff-tile signoff-top pictures \
 	tile-synth tile-floorplan tile-place tile-route tile-congestion tile-abstract \
-	top-synth top-floorplan top-place top-cts top-repair top-route top-congestion top-detail top-eco top-eco2 top-final top-views
+	top-synth top-floorplan top-place top-cts top-repair top-route top-congestion top-detail top-eco top-eco2 top-eco3 top-final top-views
 .PHONY: FORCE
 .DELETE_ON_ERROR:
 
@@ -190,6 +190,7 @@ top-repair: $(TOP)/repaired.odb
 top-detail: $(TOP)/detail.odb
 top-eco: $(TOP)/eco.odb
 top-eco2: $(TOP)/eco2.odb
+top-eco3: $(TOP)/eco3.odb
 top-final: $(TOP)/final/final.gds
 top-views: $(TOP_VIEWS)
 
@@ -278,8 +279,19 @@ $(TOP)/eco2.odb: $(TOP)/eco2.stamp
 	$(OPENROAD) flow/te_top/eco2_extract.tcl 2>&1 | tee $(TOP)/logs/eco2_extract.log
 	$(OPENROAD) flow/te_top/eco2.tcl 2>&1 | tee $(TOP)/logs/eco2.log
 
-# The ECO stages run between the detailed route and fill: TOP_ECO=2 (the
-# default) both, TOP_ECO=1 the first, TOP_ECO=0 none. On the routed
+# a third round on the second's extracted route: a repeater halfway along
+# each net whose routed length breaks the slew limit, and the nets of the
+# second round's router markers routed again, every other wire kept
+$(TOP)/eco3.stamp: $(TOP)/eco2.odb $(TILE_VIEWS) FORCE
+	$(call stamp,$(TOP)/eco2.odb $(TOP)/reports/eco2_drc.rpt $(TILE_VIEWS) flow/te_top/eco3_extract.tcl flow/te_top/eco3.tcl $(ROUTE_SCRIPTS) $(KIT) $(TOP_FLOW))
+
+$(TOP)/eco3.odb: THREADS := $(TOP_ROUTE_THREADS)
+$(TOP)/eco3.odb: $(TOP)/eco3.stamp
+	$(OPENROAD) flow/te_top/eco3_extract.tcl 2>&1 | tee $(TOP)/logs/eco3_extract.log
+	$(OPENROAD) flow/te_top/eco3.tcl 2>&1 | tee $(TOP)/logs/eco3.log
+
+# The ECO stages run between the detailed route and fill: TOP_ECO=3 all
+# three, TOP_ECO=2 (the default) the first two, TOP_ECO=1 the first, TOP_ECO=0 none. On the routed
 # database of run top-final-5 the first stage's incremental route stopped
 # with DRT-1231, so it routes every net again from the guides; with the
 # repair's slew and capacitance margins at 2% that route converged to 5
@@ -288,8 +300,11 @@ $(TOP)/eco2.odb: $(TOP)/eco2.stamp
 # top-final-6). The second stage mends what the first one's route left
 # (names, hold, slew); its route with the other wires kept did not
 # converge (run top-final-7), its route of every net did (run top-final-8).
+# The third stage (TOP_ECO=3) puts repeaters on the 8 nets over the slew
+# limit in that run and routes 194 nets again with every other wire kept;
+# it is on trial and not yet the default.
 TOP_ECO ?= 2
-TOP_FINAL_INPUT := $(if $(filter 2,$(TOP_ECO)),$(TOP)/eco2.odb,$(if $(filter 1,$(TOP_ECO)),$(TOP)/eco.odb,$(TOP)/detail.odb))
+TOP_FINAL_INPUT := $(if $(filter 3,$(TOP_ECO)),$(TOP)/eco3.odb,$(if $(filter 2,$(TOP_ECO)),$(TOP)/eco2.odb,$(if $(filter 1,$(TOP_ECO)),$(TOP)/eco.odb,$(TOP)/detail.odb)))
 
 $(TOP)/final.stamp: $(TOP_FINAL_INPUT) FORCE
 	$(call stamp,$(TOP_FINAL_INPUT) flow/te_top/final.tcl $(KIT) flow/scripts/checks.tcl flow/scripts/reports.tcl)
@@ -320,15 +335,19 @@ check-top: $(TOP)/place.odb
 # and the project's own checks. A level's run is judged before the top's.
 signoff: signoff-tile signoff-top
 
+# further flags of both sign-off runs, for example --release for the release
+# bars, or --record to write the runs' figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff-tile: tile-final tile-views tile-congestion
-	signoff run signoff/te_tile.toml --out build/signoff/te_tile 2>&1 | tee build/signoff_te_tile.log
+	signoff run signoff/te_tile.toml $(SIGNOFF_FLAGS) --out build/signoff/te_tile 2>&1 | tee build/signoff_te_tile.log
 	$(MAKE) scan-shift-tile layout-figures-tile reset-x latency
 
 # The top's sign-off reads the committed bump sites, which must be those of
 # the floorplan that was built.
 signoff-top: signoff-tile top-final
 	cmp $(TOP)/bumps.toml signoff/te_top.bumps.toml
-	signoff run signoff/te_top.toml --out build/signoff/te_top 2>&1 | tee build/signoff_te_top.log
+	signoff run signoff/te_top.toml $(SIGNOFF_FLAGS) --out build/signoff/te_top 2>&1 | tee build/signoff_te_top.log
 	$(MAKE) scan-shift-top layout-figures-top flat-timing
 
 # layout pictures of the final databases, small enough to commit

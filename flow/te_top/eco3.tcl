@@ -1,0 +1,348 @@
+# third ECO round on the routed top: a repeater on each net whose routed
+# length breaks the slew limit, and the nets of the second ECO stage's
+# router markers routed again, with every other wire kept
+#
+# The second ECO stage routes every net again from the guides. Its sign-off
+# run (top-final-8) passed setup, hold and capacitance at every corner and
+# found 11 pins over the 320 ps slew limit at SS, on 8 nets: leg and return
+# nets of 77 to 192 um whose wire gives most of the slew (a BUFx4f and two
+# BUFx8 each drive a 190 um trunk at 411, 399 and 326 ps), and two INVx1
+# leg drivers whose own outputs are over the limit. A stronger driver does
+# not bring the first kind under, so each such net gets one repeater: at
+# the middle of its driver-to-farthest-sink span, or beside a driver that
+# is itself too weak. Their paths have 280 ps or more of setup slack and 55
+# ps or more of hold slack at SS in that run, so a repeater's delay is of
+# no account.
+#
+# The route of every net takes three hours at 12 threads, and three such
+# routes each left 4 to 9 markers in the 2 um halo of fetch unit 0's coded
+# buffer. So this stage keeps every wire but those of the nets it changes,
+# of the nets on the cells that abut a new repeater, whose pin access the
+# router computes anew (DRT-1231 in run top-final-5), and of the nets that
+# the second ECO stage's router markers name. The incremental routes of
+# runs top-final-5 and top-final-7 took up the wires of 552 and 1,429 nets
+# and did not converge; this one takes up tens.
+source flow/te_top/settings.tcl
+source flow/scripts/reports.tcl
+source flow/scripts/corners.tcl
+foreach corner {slow fast} {
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x256.lib
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+}
+read_liberty -corner slow build/te_tile/views/te_tile_ss.lib
+read_liberty -corner fast build/te_tile/views/te_tile_ff.lib
+read_db build/te_top/eco2.odb
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The kit has one extraction rule set, so both corners read one SPEF.
+foreach corner {slow fast} {
+  read_spef -corner $corner build/te_top/eco3.spef
+}
+set ::clock_tree_built 1
+read_sdc flow/te_top/func.sdc
+set_cmd_units -time ps
+
+proc eco_summary {stage} {
+  set slews [sta::max_slew_violation_count]
+  puts [format "eco3 %s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f), %d slew violations" $stage \
+    [expr {[sta::worst_slack_cmd max] / 1e-12}] [expr {[sta::total_negative_slack_cmd max] / 1e-12}] \
+    [expr {[sta::worst_slack_cmd min] / 1e-12}] [expr {[sta::total_negative_slack_cmd min] / 1e-12}] $slews]
+}
+eco_summary before
+report_check_types -max_slew -max_capacitance -violators -max_count 60 -no_line_splits
+
+# Nets over the threshold at SS. On the route of top-final-8 this stage's
+# extraction gave the sign-off run's slews within 0.1 ps (326.3 ps at
+# leg_repeater24202/A in both), and a kept wire keeps its slew, so 310 ps
+# leaves 10 ps. At 300 ps, 5 more nets came in, each under 309 ps, four of
+# them beside fetch unit 0's coded buffer, where the router's last markers
+# lie.
+set slew_threshold 310.0
+set repeater_master BUFx4f_ASAP7_75t_L
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+# a pin's timing object, found through its instance, since the names of
+# the tiles' and SRAMs' bus pins and of escaped instances differ between
+# the database and the timer
+proc sta_pin {iterm} {
+  foreach pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]]] {
+    if {[sta::sta_to_db_pin $pin] eq $iterm} {
+      return $pin
+    }
+  }
+  error "eco3: no timing pin for [[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+}
+proc pin_name {iterm} {
+  return [get_full_name [sta_pin $iterm]]
+}
+proc pin_slew {iterm} {
+  set slew [get_property [sta_pin $iterm] slew_max]
+  return [expr {$slew eq "" ? 0.0 : $slew}]
+}
+set candidates {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+    # The SRAMs' and the tiles' pins are left out: the tiles' views give
+    # their inputs no slew limit, and the scan inputs' long nets to them
+    # (up to 1,257 ps on this extraction) are a finding of their own.
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set slew [pin_slew $iterm]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$driver eq "" || $worst <= $slew_threshold} continue
+  if {[[[$driver getInst] getMaster] isBlock]} continue
+  lappend candidates [list $net $driver $worst]
+}
+puts "eco3: [llength $candidates] nets with a standard cell's pin over $slew_threshold ps"
+
+global_route -start_incremental
+
+# one repeater a net, at the middle of the span from the driver to its
+# farthest sink; the sinks nearer that middle than the driver move to it
+set repeaters {}
+set touched {}
+set index 0
+foreach item $candidates {
+  lassign $item net driver worst
+  lassign [pin_xy $driver] dx dy
+  set far_distance 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    lassign [pin_xy $iterm] sx sy
+    set distance [expr {abs($sx - $dx) + abs($sy - $dy)}]
+    lappend sinks [list $iterm $sx $sy]
+    if {$distance > $far_distance} {
+      set far_distance $distance
+      set fx $sx
+      set fy $sy
+    }
+  }
+  # A driver whose own output is over 250 ps is too weak for its load
+  # (INVx1 on the leg's 92 and 100 um nets over a coded buffer, where the
+  # middle of the span lies over the SRAM): the repeater goes 3 um from
+  # the driver towards the far sink and drives the span itself.
+  set driver_slew [pin_slew $driver]
+  if {$driver_slew > 250.0} {
+    set fraction [expr {min(0.5, 3.0 * $dbu / double($far_distance))}]
+  } else {
+    set fraction 0.5
+  }
+  set mx [expr {round($dx + $fraction * ($fx - $dx))}]
+  set my [expr {round($dy + $fraction * ($fy - $dy))}]
+  set moved {}
+  foreach sink $sinks {
+    lassign $sink iterm sx sy
+    if {abs($sx - $mx) + abs($sy - $my) < abs($sx - $dx) + abs($sy - $dy)} {
+      lappend moved [sta_pin $iterm]
+    }
+  }
+  puts [format "eco3: %s (%s, %s, %.1f ps at its output) at %.1f ps, span %.1f um, %d of %d sinks to a repeater at (%.1f, %.1f) um" \
+    [$net getName] [pin_name $driver] [[[$driver getInst] getMaster] getName] $driver_slew $worst \
+    [expr {double($far_distance) / $dbu}] [llength $moved] [llength $sinks] \
+    [expr {double($mx) / $dbu}] [expr {double($my) / $dbu}]]
+  if {$far_distance < 20 * $dbu || [llength $moved] == 0} {
+    error "eco3: [$net getName] is over the limit with its sinks within 20 um of its driver; it needs a stronger driver, which this stage does not give"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  lappend touched [$net getName]
+  set name eco3_repeater_$index
+  # insert_buffer appends a number to both names
+  set added [insert_buffer -buffer_cell $repeater_master -load_pins $moved -location [list [expr {double($mx) / $dbu}] [expr {double($my) / $dbu}]] \
+    -buffer_name $name -net_name eco3_leg_$index]
+  set inst [sta::sta_to_db_inst $added]
+  set out [[$inst findITerm Y] getNet]
+  lappend touched [$out getName]
+  lappend repeaters $inst
+  incr index
+}
+puts "eco3: [llength $repeaters] repeaters"
+
+# New cells are legalised with every other cell locked.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $repeaters $inst] >= 0} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set failed 1
+foreach reach {{40 10} {200 60}} {
+  set failed [catch {detailed_placement -max_displacement $reach} message]
+  if {!$failed} {
+    break
+  }
+  puts "eco3: repeaters found no legal sites within $reach um ($message)"
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {$failed} {
+  error "eco3: repeaters found no legal sites with every other cell locked"
+}
+global_connect
+check_placement -verbose
+
+# Nets whose wires are taken up: the repeaters' two nets each, the nets on
+# the cells that abut a repeater in its row (their pins' access is
+# computed anew), and the nets of the second ECO stage's router markers.
+# A margin of 2 um all round named 1,157 nets for 13 repeaters.
+set margin [expr {$dbu / 2}]
+foreach inst $repeaters {
+  set box [$inst getBBox]
+  lassign [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] + 10}] \
+             [expr {[$box xMax] + $margin}] [expr {[$box yMax] - 10}]] x0 y0 x1 y1
+  puts [format "eco3: %s placed at (%.2f, %.2f) um" [$inst getName] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  foreach other [$block getInsts] {
+    set obox [$other getBBox]
+    if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+    if {[[$other getMaster] isBlock]} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched [$net getName]
+      }
+    }
+  }
+}
+set markers 0
+set report [open build/te_top/reports/eco2_drc.rpt]
+while {[gets $report line] >= 0} {
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    lappend touched $name
+    incr markers
+  }
+}
+close $report
+# The router stops with DRT-1231 (a pin without an access point) on pins
+# of pair registers far from any change whose nets kept their wires: the SE
+# pin of pair_data[139] in pair 2's left stage at the start of round 0 on
+# the route of top-final-5, and the SI pin of pair_data[146] in pair 3's
+# right stage at 70% of round 0 in this stage's first attempt. The wires of
+# every net on such a cell and on the cells within 1 um of it are taken up,
+# as the first ECO stage did when it still kept wires.
+proc nets_around {block iterm} {
+  set box [[$iterm getInst] getBBox]
+  set x1 [expr {[$box xMin] - 1000}]
+  set y1 [expr {[$box yMin] - 1000}]
+  set x2 [expr {[$box xMax] + 1000}]
+  set y2 [expr {[$box yMax] + 1000}]
+  set names {}
+  foreach inst [$block getInsts] {
+    set b [$inst getBBox]
+    if {[$b xMax] < $x1 || [$b xMin] > $x2 || [$b yMax] < $y1 || [$b yMin] > $y2} continue
+    if {[[$inst getMaster] isBlock]} continue
+    foreach other [$inst getITerms] {
+      set net [$other getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  return $names
+}
+foreach pin_name {
+  {u_spine/g_pair\[2\].g_side\[0\].u_pair/pair_data\[139\]$_DFF_P_/SE}
+  {u_spine/g_pair\[3\].g_side\[1\].u_pair/pair_data\[146\]$_DFF_P_/SI}
+} {
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    error "eco3: pin $pin_name not found"
+  }
+  lappend touched {*}[nets_around $block $iterm]
+}
+
+set taken 0
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco3: net $name of the marker report is not in the database"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr taken
+  }
+}
+puts "eco3: wires of $taken nets taken up ([llength [lsort -unique $touched]] named, $markers marker sources)"
+
+global_route -end_incremental
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "eco3: $unrouted nets without a wire before the detailed route"
+write_db build/te_top/eco3_placed.odb
+# The incremental routes of runs top-final-5 and top-final-7 began with
+# 1,429 and more nets without a wire and did not converge; this stage is
+# meant for tens, and stops rather than start such a route.
+if {$unrouted > 300} {
+  error "eco3: $unrouted nets without a wire; the incremental route is meant for tens"
+}
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+# Each attempt's messages go to a log of their own, read back here: the
+# wires around a pin named by DRT-1231 are taken up as above, and the route
+# is tried again, at most four times.
+set route_log build/te_top/logs/eco3_route.log
+for {set attempt 1} {1} {incr attempt} {
+  utl::redirectFileBegin $route_log.$attempt
+  set failed [catch {
+    detailed_route -droute_end_iter 40 -output_drc build/te_top/reports/eco3_drc.rpt -verbose 1
+  } message]
+  utl::redirectFileEnd
+  set log [open $route_log.$attempt]
+  set text [read $log]
+  close $log
+  puts [join [lrange [split [string trimright $text] "\n"] end-39 end] "\n"]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$attempt >= 4 || [llength $pins] == 0} {
+    error "eco3: detailed route failed ($message), see $route_log.$attempt"
+  }
+  set taken 0
+  foreach {match pin_name} $pins {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      error "eco3: pin $pin_name from the router's message not found"
+    }
+    foreach name [lsort -unique [nets_around $block $iterm]] {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr taken
+      }
+    }
+    puts "eco3: route attempt $attempt stopped on DRT-1231 at $pin_name"
+  }
+  puts "eco3: wires of $taken nets on and beside those cells taken up"
+}
+write_db build/te_top/eco3.odb
