@@ -290,8 +290,8 @@ $(TOP)/eco3.odb: $(TOP)/eco3.stamp
 	$(OPENROAD) flow/te_top/eco3_extract.tcl 2>&1 | tee $(TOP)/logs/eco3_extract.log
 	$(OPENROAD) flow/te_top/eco3.tcl 2>&1 | tee $(TOP)/logs/eco3.log
 
-# The ECO stages run between the detailed route and fill: TOP_ECO=3 all
-# three, TOP_ECO=2 (the default) the first two, TOP_ECO=1 the first, TOP_ECO=0 none. On the routed
+# The ECO stages run between the detailed route and fill: TOP_ECO=3 (the
+# default) all three, TOP_ECO=2 the first two, TOP_ECO=1 the first, TOP_ECO=0 none. On the routed
 # database of run top-final-5 the first stage's incremental route stopped
 # with DRT-1231, so it routes every net again from the guides; with the
 # repair's slew and capacitance margins at 2% that route converged to 5
@@ -300,11 +300,24 @@ $(TOP)/eco3.odb: $(TOP)/eco3.stamp
 # top-final-6). The second stage mends what the first one's route left
 # (names, hold, slew); its route with the other wires kept did not
 # converge (run top-final-7), its route of every net did (run top-final-8).
-# The third stage (TOP_ECO=3) puts repeaters on the 8 nets over the slew
-# limit in that run and routes 194 nets again with every other wire kept;
-# it is on trial and not yet the default.
-TOP_ECO ?= 2
+# The third stage (TOP_ECO=3, the default) puts repeaters on the 8 nets
+# over the slew limit in that run and routes 194 nets again with every
+# other wire kept: in its own timer no slew is left and setup and hold are
+# unchanged, and its route converged to 10 violations in the same halo as
+# the second's 9 (run top-final-9). Release 1.0 was cut at TOP_ECO=2.
+TOP_ECO ?= 3
 TOP_FINAL_INPUT := $(if $(filter 3,$(TOP_ECO)),$(TOP)/eco3.odb,$(if $(filter 2,$(TOP_ECO)),$(TOP)/eco2.odb,$(if $(filter 1,$(TOP_ECO)),$(TOP)/eco.odb,$(TOP)/detail.odb)))
+
+# the ECO stages' own timer on a stage's routed database, extracted again:
+# make top-eco-check ECO_STAGE=eco3 (setup, hold, slew and capacitance)
+ECO_STAGE ?= eco$(TOP_ECO)
+.PHONY: top-eco-check
+top-eco-check: $(TOP)/$(ECO_STAGE).odb
+	@mkdir -p $(TOP)/check
+	ECO_DB=$< ECO_SPEF=$(TOP)/check/$(ECO_STAGE)_route.spef $(OPENROAD) flow/te_top/eco_check_extract.tcl \
+		2>&1 | tee $(TOP)/logs/$(ECO_STAGE)_check_extract.log
+	ECO_DB=$< ECO_SPEF=$(TOP)/check/$(ECO_STAGE)_route.spef $(OPENROAD) flow/te_top/eco_check.tcl \
+		2>&1 | tee $(TOP)/logs/$(ECO_STAGE)_check.log | grep -E '^ECO_CHECK|VIOLATED'
 
 $(TOP)/final.stamp: $(TOP_FINAL_INPUT) FORCE
 	$(call stamp,$(TOP_FINAL_INPUT) flow/te_top/final.tcl $(KIT) flow/scripts/checks.tcl flow/scripts/reports.tcl)

@@ -222,7 +222,13 @@ here.
        repairs on the extracted ECO route; its sign-off run found 11 pins
        over at SS, worst 483 ps, all long leg nets whose wire sets their
        slew and which need repeaters on their routed lengths (run
-       ``top-final-8``); open in ``signoff/pending``
+       ``top-final-8``). A third ECO stage (``flow/te_top/eco3.tcl``) puts
+       one repeater on each of those 8 nets, at the middle of its span or
+       beside a driver too weak for it, and routes 194 nets again with the
+       other wires kept: in the ECO stages' own timer, which gave the 11
+       slews of ``top-final-8`` exactly, none is left (run
+       ``top-final-9``); no sign-off run on it yet, open in
+       ``signoff/pending``
    * - H
      - Four fifths of the 2,441 router violations lay at the top of pair 2's
        left fetch strip (run ``top-final-3``). The pair stages' registers,
@@ -245,7 +251,9 @@ here.
        later route left markers in the 2 um halo beside fetch unit 0's
        coded buffer (4 of 55, 5 of 5 and 7 of 9; runs ``top-final-5``,
        ``top-final-7``, ``top-final-8``), where leg nets crossing the SRAM
-       on M6 come down; open in ``signoff/pending``
+       on M6 come down; the third ECO stage's route of 194 nets with the
+       rest kept left 10 there (run ``top-final-9``); open in
+       ``signoff/pending``
    * - I
      - The drop analysis counts each tile copy with the 7.219 mW of the
        tile's own sign-off run, an average over a run in which the tiles are
@@ -351,5 +359,12 @@ here.
        buffers of ``scan_in`` among its 186 drivers. The tile's views
        should carry a slew limit on their input pins when the tile is
        built again, so that the timer checks these nets
-     - Not yet checked on a layout: no check of the sign-off command or
-       of the project reads the slew at a tile's pins
+     - Not checked by any check of the sign-off command or of the
+       project, since none reads the slew at a tile's pins. Read by hand
+       on the extracted route of the second ECO stage (run
+       ``top-final-8``, extraction of ``flow/te_top/eco3_extract.tcl``, in a
+       trial of the third ECO stage with a threshold of 300 ps): 13 of the
+       16 ``scan_in`` nets still exceed 300 ps at the tile's pin, from 458
+       to 1,257 ps (``input24834``, a ``BUFx10``, over a span of 468 um),
+       so twice the drive did not mend them; each needs repeaters along
+       its length. Open
