@@ -153,8 +153,9 @@ Result
 The stage's database was extracted and timed by ``flow/te_top/eco_check.tcl``
 (new, with ``eco_check_extract.tcl``; ``make top-eco-check
 ECO_STAGE=eco3`` runs both; it gave the sign-off run's setup,
-hold and 11 slews of ``top-final-8`` exactly on that run's database). No
-fill, GDS or sign-off run was made on it in this session, since the
+hold and 11 slews of ``top-final-8`` exactly on that run's database). Its
+fill (``flow/te_top/final.tcl``) was run in a folder of its own for the
+picture below; no GDS or sign-off run was made on it yet, since the
 release run read the final database of ``top-final-8`` at the same time.
 
 .. list-table::
@@ -184,3 +185,7 @@ the halo's markers stay: their cause is the number of nets that the
 floorplan brings down beside that SRAM edge, for the floorplan to fix
 when the top is built again. The Makefile now takes this stage's route to fill (``TOP_ECO=3``);
 its sign-off run is the next step.
+
+.. image:: te_top_final_9.png
+   :width: 480
+   :alt: te_top after the third ECO stage's route and fill
