@@ -226,9 +226,11 @@ here.
        one repeater on each of those 8 nets, at the middle of its span or
        beside a driver too weak for it, and routes 194 nets again with the
        other wires kept: in the ECO stages' own timer, which gave the 11
-       slews of ``top-final-8`` exactly, none is left (run
-       ``top-final-9``); no sign-off run on it yet, open in
-       ``signoff/pending``
+       slews of ``top-final-8`` exactly, none is left, and the sign-off
+       command's electrical check on its filled database passes: worst
+       slew 308.0 ps at SS, 279.5 ps at TT, 268.5 ps at FF (run
+       ``top-final-9``, ``--only electrical,routing``; its complete
+       sign-off run is still to come)
    * - H
      - Four fifths of the 2,441 router violations lay at the top of pair 2's
        left fetch strip (run ``top-final-3``). The pair stages' registers,

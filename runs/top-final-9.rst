@@ -180,11 +180,26 @@ release run read the final database of ``top-final-8`` at the same time.
      - 9 (4 M6 shorts)
      - 10 (4 M6 shorts)
 
+The sign-off command's electrical check then ran on that filled database
+in the same folder (``signoff run signoff/te_top.toml --only
+electrical,routing -j 4``, 32 minutes to the electrical verdict): it
+finds no pin over a limit in either mode at any corner, worst slew 308.0
+ps at SS (``u_spine/g_pair[3].g_side[1].u_pair/_1065_/Y``, an ``INVx1``
+that the stage's 310 ps threshold left alone), 279.5 ps at TT and 268.5
+ps at FF (``leg_repeater24187/A``), and fails only on its item "nothing
+fails under the pending row te_top:electrical: remove the row". The row
+is removed. Its routing check (51 minutes in all) finds the router's 10
+violations, all under the pending row, and the same 4 M6 shorts:
+``net26799`` to ``net26856``, ``net27120`` to ``net31220``, ``net26878``
+to ``net26944`` and ``leg_trunk22500`` to ``net27062``, at x 98.37 to
+98.46 um, y 196.6 to 200.5 um. LVS, DRC and the other checks were not run
+on this database.
+
 So the repeaters clear the slew class without cost to setup or hold, and
 the halo's markers stay: their cause is the number of nets that the
 floorplan brings down beside that SRAM edge, for the floorplan to fix
 when the top is built again. The Makefile now takes this stage's route to fill (``TOP_ECO=3``);
-its sign-off run is the next step.
+its complete sign-off run is the next step.
 
 .. image:: te_top_final_9.png
    :width: 480
