@@ -11,14 +11,19 @@ M1 to M7. Its supply is fed on M8 and M9, which the chip grid must connect
 at the bump sites. The ports and registers are given in the Maesteg-TE
 interface manual.
 
-The top is not signed off. Its final database is that of run
-``top-final-8``, whose sign-off run fails on routing and LVS (9 router
-violations and 4 shorts in the halo beside fetch unit 0's coded buffer)
-and on 11 slew violations at SS on long leg nets; setup, hold, clocks, DRC
-on the windows drawn, IR drop and power pass. The tables of pins, clocks
-and scan below describe that database; the power tables describe that of
-``top-final-5``. Every figure of the top will change with the next
-database. The tile's final database (run ``tile-final-4``) is signed off.
+These notes describe release 1.0. The top is not signed off. Its final
+database in the release is that of run ``top-final-8``, whose sign-off
+runs fail on routing and LVS (9 router violations and 4 shorts in the halo
+beside fetch unit 0's coded buffer) and on 11 slew violations at SS on
+long leg nets; setup, hold, clocks, DRC on the windows drawn, IR drop and
+power pass. The tables of pins, clocks, scan and power by corner
+describe that database. The table of rails and static drop was generated
+from the sign-off report of ``top-final-5`` (the same floorplan, grid and
+bumps); the sign-off run of ``top-final-8`` measured 2.21% on ``VDD`` and
+2.14% on ``VSS`` (``runs/top-final-8.rst``), and the release run's report
+was not complete when these notes were written. Every figure of the top
+will change with the next database. The tile's final database
+(run ``tile-final-4``) is signed off.
 
 The tables of measured figures are generated from the final databases and
 sign-off reports (see `Regenerating the figures`_), and each names the run
@@ -250,7 +255,7 @@ Power by corner
 ~~~~~~~~~~~~~~~
 
 The table below was measured on the final databases of runs
-``tile-final-4`` and ``top-final-5``.
+``tile-final-4`` and ``top-final-8``, in the release run.
 
 .. include:: integration/power_corners.rst
 
@@ -270,9 +275,7 @@ Known limits
 * The top is not signed off. Its database of run ``top-final-8`` has 9
   routing violations and 4 LVS shorts in the halo beside fetch unit 0's
   coded buffer and 11 slew violations at SS on long leg nets, as listed
-  with figures in the project's pending list. The power tables were
-  measured on the database of ``top-final-5``, which missed setup, hold,
-  slew and port skew.
+  with figures in the project's pending list.
 * The tile's Liberty views give its input pins no slew limit, so the slew
   at the tiles' ``scan_in`` pins, which the top's ``scan_in`` ports drive
   across the die, is checked by no timer (design review item O).

@@ -293,6 +293,30 @@ standard-cell area.
        LVS shorts
      - 7,816 by the sign-off command's cell_area_um2 (7,806 in ``top-final-7``)
      - `top-final-8.rst <top-final-8.rst>`_
+   * - ``release-1.0``
+     - a18d3d0, layouts of ``tile-final-4`` and ``top-final-8``
+     - ``make signoff`` with the release bars and ``make handoff`` from a
+       clean checkout: tile SIGNOFF PASS, top fails on routing, LVS and electrical (stopped in DRC before its verdict); views of
+       both levels read back; power at SS, TT and FF
+     - +12.0 extracted (top), +32.9 (tile)
+     - 0
+     - +4.6 at FF extracted (top), +3.9 (tile)
+     - n/a
+     - as in ``top-final-8``
+     - 7,816 (top), 4,205 (tile)
+     - `release-1.0.rst <release-1.0.rst>`_
+   * - ``top-final-9``
+     - a18d3d0 (third ECO stage) on the route of ``top-final-8``
+     - third ECO stage: 8 repeaters, 194 nets routed again with the other
+       wires kept (10 violations after round 40); own timer only, no fill
+       or sign-off run
+     - +12.0 in the ECO stages' own timer, extracted
+     - 0
+     - +4.7 in the same timer
+     - n/a
+     - not run; 10 router violations, 4 of them M6 shorts
+     - n/a
+     - `top-final-9.rst <top-final-9.rst>`_
    * - ``function-1``
      - 7b702c7
      - bench, coverage, mutants
