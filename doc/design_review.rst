@@ -4,7 +4,7 @@ Maesteg-TE design review
 The plan was reviewed against the requirements before design work began,
 with each finding shown by a failing case worked by hand. The findings
 R1 to R11 came from that review. Cases A to E came from reading the corrected
-plan against its own rules. Items F to O came from the top's layout runs and
+plan against its own rules. Items F to P came from the top's layout runs and
 the hand-off views. The specification and the interface manual
 contain all fixes below.
 
@@ -252,10 +252,10 @@ here.
        the rest is item K. LVS has 2 shorts (100 before). Every
        later route left markers in the 2 um halo beside fetch unit 0's
        coded buffer (4 of 55, 5 of 5 and 7 of 9; runs ``top-final-5``,
-       ``top-final-7``, ``top-final-8``), where leg nets crossing the SRAM
-       on M6 come down; the third ECO stage's route of 194 nets with the
-       rest kept left 10 there (run ``top-final-9``); open in
-       ``signoff/pending``
+       ``top-final-7``, ``top-final-8``), where the nets of repair
+       repeaters pushed into pair 0's strip come down (item P); the third
+       ECO stage's route of 194 nets with the rest kept left 10 there
+       (run ``top-final-9``); open in ``signoff/pending``
    * - I
      - The drop analysis counts each tile copy with the 7.219 mW of the
        tile's own sign-off run, an average over a run in which the tiles are
@@ -369,4 +369,32 @@ here.
        16 ``scan_in`` nets still exceed 300 ps at the tile's pin, from 458
        to 1,257 ps (``input24834``, a ``BUFx10``, over a span of 468 um),
        so twice the drive did not mend them; each needs repeaters along
-       its length. Open
+       its length. The fourth ECO stage puts chains of 2 to 4 repeaters
+       on all 16 (46 in all; their segments at most 175.1 ps on
+       placement parasitics), but it stopped before its route for the
+       reasons of item P (run ``top-final-11``), so the layout keeps the
+       slews above. Open
+   * - P
+     - The router's last markers all lie in pair 0's left fetch strip and
+       its SRAM halo. That strip holds 191 buffers and inverters whose
+       driver and sinks all lie outside it (155 in pair 0's right strip,
+       11 to 30 in each strip of pairs 1 and 2). 182 are the middle
+       repeaters of straight nets from the hub's top edge to the channel
+       above pair 0, over fetch unit 0's coded buffer: repair put them
+       over the SRAM and legalisation pushed them 17 to 35 um into the
+       strip, whose vertical layers then carry 364 net ends with no pin
+       there. The markers are stacked M7 to M5 vias of such nets in the
+       halo (run ``top-final-11``, read on the route of ``top-final-9``)
+     - Serious
+     - Taking them out on the routed database failed: the fourth ECO
+       stage (``flow/te_top/eco4.tcl``) joined 245 such nets, and the
+       incremental global route, whose model has the vertical layers
+       over pair 0 full, gave 89 changed nets detours of over 100 um
+       (worst slew 1,331 ps on its parasitics), so the stage's gate
+       stopped it before the detailed route. The cure is in the repair
+       stage before the first detailed route: no repair buffer that
+       serves neither neighbour in a strip, or the coded buffers'
+       columns given their real capacity in the global route
+     - Read by hand on the route of ``top-final-9`` (DEF and database);
+       the fourth ECO stage's run ``top-final-11``. Open in
+       ``signoff/pending`` (routing, LVS)
