@@ -11,19 +11,16 @@ M1 to M7. Its supply is fed on M8 and M9, which the chip grid must connect
 at the bump sites. The ports and registers are given in the Maesteg-TE
 interface manual.
 
-These notes describe release 1.0. The top is not signed off. Its final
-database in the release is that of run ``top-final-8``, whose sign-off
-runs fail on routing and LVS (9 router violations and 4 shorts in the halo
-beside fetch unit 0's coded buffer) and on 11 slew violations at SS on
-long leg nets; setup, hold, clocks, DRC on the windows drawn, IR drop and
-power pass. The tables of pins, clocks, scan and power by corner
-describe that database. The table of rails and static drop was generated
-from the sign-off report of ``top-final-5`` (the same floorplan, grid and
-bumps); the sign-off run of ``top-final-8`` measured 2.21% on ``VDD`` and
-2.14% on ``VSS`` (``runs/top-final-8.rst``), and the release run's report
-was not complete when these notes were written. Every figure of the top
-will change with the next database. The tile's final database
-(run ``tile-final-4``) is signed off.
+These notes describe the top's layout of run ``top-final-10``: the third
+ECO stage's route, after release 1.0, whose layout was that of run
+``top-final-8``. The top is not signed off. Its sign-off run fails on
+routing and LVS only (10 router violations and 4 shorts in pair 0's left
+fetch strip and the halo of fetch unit 0's coded buffer); setup, hold,
+slew, clocks, DRC on the windows drawn, IR drop and power pass. The
+tables of pins, clocks, scan, rails and power by corner describe that
+database and its sign-off report. Every figure of the top will change
+with the next database. The tile's final database (run ``tile-final-4``)
+is signed off.
 
 The tables of measured figures are generated from the final databases and
 sign-off reports (see `Regenerating the figures`_), and each names the run
@@ -255,7 +252,7 @@ Power by corner
 ~~~~~~~~~~~~~~~
 
 The table below was measured on the final databases of runs
-``tile-final-4`` and ``top-final-8``, in the release run.
+``tile-final-4`` and ``top-final-10`` (``make power``, 15 minutes).
 
 .. include:: integration/power_corners.rst
 
@@ -272,10 +269,10 @@ in total with which the sign-off run computes the IR drop.
 Known limits
 ------------
 
-* The top is not signed off. Its database of run ``top-final-8`` has 9
-  routing violations and 4 LVS shorts in the halo beside fetch unit 0's
-  coded buffer and 11 slew violations at SS on long leg nets, as listed
-  with figures in the project's pending list.
+* The top is not signed off. Its database of run ``top-final-10`` has 10
+  routing violations and 4 LVS shorts in pair 0's left fetch strip and
+  the halo beside fetch unit 0's coded buffer, as listed with figures in
+  the project's pending list.
 * The tile's Liberty views give its input pins no slew limit, so the slew
   at the tiles' ``scan_in`` pins, which the top's ``scan_in`` ports drive
   across the die, is checked by no timer (design review item O).

@@ -317,6 +317,34 @@ standard-cell area.
      - not run; 10 router violations, 4 of them M6 shorts
      - n/a
      - `top-final-9.rst <top-final-9.rst>`_
+   * - ``top-final-10``
+     - e89277d, layout of ``top-final-9`` (third ECO stage), filled and
+       streamed; tile views of 41dbd94
+     - complete sign-off run, recorded: SIGNOFF OPEN, 27 checks pass,
+       open routing and LVS; flat timing at SS and FF passes
+     - +12.0 extracted
+     - 0
+     - +4.7 at FF extracted
+     - n/a
+     - 0 judged DRC markers on 456 windows; 10 router violations, 4 LVS
+       shorts
+     - 7,817 by the sign-off command's cell_area_um2
+     - `top-final-10.rst <top-final-10.rst>`_
+   * - ``top-final-11``
+     - fourth ECO stage (``flow/te_top/eco4.tcl``) on the route of
+       ``top-final-9``
+     - 240 strip repeaters taken out, 46 scan-input repeaters; three
+       forms, none routed: incremental global route (detours, stopped at
+       its own check), L-shaped guides by hand (DRT-0218), bounding-box
+       guides (round 0 at 37,858 violations half way, stopped)
+     - n/a (estimate only)
+     - n/a
+     - n/a
+     - 89 changed nets with guides over 100 um beyond their pins (first
+       form)
+     - not run
+     - n/a
+     - `top-final-11.rst <top-final-11.rst>`_
    * - ``function-1``
      - 7b702c7
      - bench, coverage, mutants

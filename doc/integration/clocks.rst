@@ -1,6 +1,6 @@
-.. written by flow/integration/clocks.py (make integration-figures) from run ``top-final-8``, ``build/te_top/final/final.odb`` (sha256 1d10299df866); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile views ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a), ``build/te_tile/views/te_tile_ff.lib`` (sha256 f82cec3a85ed)
+.. written by flow/integration/clocks.py (make integration-figures) from run ``top-final-10``, ``build/te_top/final/final.odb`` (sha256 eeafed8f1c2d); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile views ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a), ``build/te_tile/views/te_tile_ff.lib`` (sha256 f82cec3a85ed)
 
-From run ``top-final-8``, ``build/te_top/final/final.odb`` (sha256 1d10299df866); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile views ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a), ``build/te_tile/views/te_tile_ff.lib`` (sha256 f82cec3a85ed):
+From run ``top-final-10``, ``build/te_top/final/final.odb`` (sha256 eeafed8f1c2d); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile views ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a), ``build/te_tile/views/te_tile_ff.lib`` (sha256 f82cec3a85ed):
 
 .. list-table::
    :header-rows: 1
@@ -21,8 +21,8 @@ From run ``top-final-8``, ``build/te_top/final/final.odb`` (sha256 1d10299df866)
      - 11,153
      - SS
      - 595
-     - 686
-     - 723
+     - 685
+     - 724
      - 682
    * - ``te_top``
      - ``core_clk``
@@ -57,7 +57,7 @@ From run ``top-final-8``, ``build/te_top/final/final.odb`` (sha256 1d10299df866)
      - 8
      - SS
      - 410
-     - 457
+     - 458
      - 485
      - 450
    * - ``te_top``
@@ -66,7 +66,7 @@ From run ``top-final-8``, ``build/te_top/final/final.odb`` (sha256 1d10299df866)
      - 8
      - FF
      - 273
-     - 291
+     - 290
      - 304
      - 290
    * - ``te_top``

@@ -1,6 +1,6 @@
-.. written by flow/integration/scan.py (make integration-figures) from run ``top-final-8``, ``build/te_top/final/final.odb`` (sha256 1d10299df866); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile view ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a)
+.. written by flow/integration/scan.py (make integration-figures) from run ``top-final-10``, ``build/te_top/final/final.odb`` (sha256 eeafed8f1c2d); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile view ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a)
 
-From run ``top-final-8``, ``build/te_top/final/final.odb`` (sha256 1d10299df866); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile view ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a):
+From run ``top-final-10``, ``build/te_top/final/final.odb`` (sha256 eeafed8f1c2d); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile view ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a):
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ The top's 20 chains hold 42,529 flops, and the longest, of 3,718 flops, shifts t
    * - clock gates of ``te_top``, from the top's ``scan_en``
      - 11
      - 692 to 2,700
-     - 2,240
+     - 2,239
      - 22.4%
    * - scan flops of ``te_tile``, from the tile's ``scan_en``
      - 3,881
@@ -80,7 +80,7 @@ The top's 20 chains hold 42,529 flops, and the longest, of 3,718 flops, shifts t
      - 9.7%
    * - ``scan_en`` pins of the eight tiles, from the top's ``scan_en``
      - 8
-     - 804 to 2,777
+     - 804 to 2,778
      - 
      - 
    * - scan flops of the eight tiles, from the top's ``scan_en``
