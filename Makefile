@@ -298,8 +298,7 @@ $(TOP)/eco3.odb: $(TOP)/eco3.stamp
 $(TOP)/eco4.stamp: $(TOP)/eco3.odb $(TILE_VIEWS) FORCE
 	$(call stamp,$(TOP)/eco3.odb $(TOP)/reports/eco3_drc.rpt $(TILE_VIEWS) flow/te_top/eco4_extract.tcl flow/te_top/eco4.tcl $(ROUTE_SCRIPTS) $(KIT) $(TOP_FLOW))
 
-# eight threads, so that the stage runs beside a sign-off run
-$(TOP)/eco4.odb: THREADS := 8
+$(TOP)/eco4.odb: THREADS := $(TOP_ROUTE_THREADS)
 $(TOP)/eco4.odb: $(TOP)/eco4.stamp
 	$(OPENROAD) flow/te_top/eco4_extract.tcl 2>&1 | tee $(TOP)/logs/eco4_extract.log
 	$(OPENROAD) flow/te_top/eco4.tcl 2>&1 | tee $(TOP)/logs/eco4.log
@@ -320,10 +319,10 @@ $(TOP)/eco4.odb: $(TOP)/eco4.stamp
 # unchanged, and its route converged to 10 violations in the same halo as
 # the second's 9 (run top-final-9). Release 1.0 was cut at TOP_ECO=2.
 # The fourth stage (TOP_ECO=4) takes the repair stage's repeaters out of
-# the fetch strips and puts repeaters on the tiles' scan inputs; on the
-# third stage's route its incremental global route detoured the joined
-# nets, and the stage stopped at its own check before the detailed route
-# (run top-final-11), so it builds no database yet.
+# the fetch strips and puts repeaters on the tiles' scan inputs. On the
+# third stage's route it builds no database yet: an incremental global
+# route detoured the joined nets, and with guides drawn by hand the
+# detailed route diverged in its first round (run top-final-11).
 TOP_ECO ?= 3
 TOP_FINAL_INPUT := $(if $(filter 4,$(TOP_ECO)),$(TOP)/eco4.odb,$(if $(filter 3,$(TOP_ECO)),$(TOP)/eco3.odb,$(if $(filter 2,$(TOP_ECO)),$(TOP)/eco2.odb,$(if $(filter 1,$(TOP_ECO)),$(TOP)/eco.odb,$(TOP)/detail.odb))))
 

@@ -387,14 +387,16 @@ here.
        halo (run ``top-final-11``, read on the route of ``top-final-9``)
      - Serious
      - Taking them out on the routed database failed: the fourth ECO
-       stage (``flow/te_top/eco4.tcl``) joined 245 such nets, and the
-       incremental global route, whose model has the vertical layers
-       over pair 0 full, gave 89 changed nets detours of over 100 um
-       (worst slew 1,331 ps on its parasitics), so the stage's gate
-       stopped it before the detailed route. The cure is in the repair
-       stage before the first detailed route: no repair buffer that
-       serves neither neighbour in a strip, or the coded buffers'
-       columns given their real capacity in the global route
+       stage (``flow/te_top/eco4.tcl``) joins 240 such nets (5 stay for
+       hold). The incremental global route, whose model has the vertical
+       layers over pair 0 full, gave 89 changed nets detours of over 100
+       um (worst slew 1,331 ps on its parasitics), so the stage's check
+       stopped it; with guides drawn by hand, the router stopped on two
+       nets (DRT-0218) or, with bounding-box guides, its first round
+       reached 37,858 violations half way and was stopped. The cure is
+       in the repair stage before the first detailed route: no repair
+       buffer that serves neither neighbour in a strip, or the coded
+       buffers' columns given their real capacity in the global route
      - Read by hand on the route of ``top-final-9`` (DEF and database);
        the fourth ECO stage's run ``top-final-11``. Open in
        ``signoff/pending`` (routing, LVS)

@@ -23,8 +23,19 @@
 # lie outside that strip and within the pair's coded-buffer span, on
 # opposite sides of the pair, so that the net runs straight over the
 # SRAMs on M5 and M7 (which the SRAMs leave free). A net keeps its buffer
-# if its straight span is over 120 um. The slew of each joined net is
-# judged on global-route parasitics before the detailed route starts.
+# if its straight span is over 120 um, or if hold could fail without it.
+# The slew of each changed net is judged on placement parasitics before
+# the detailed route starts.
+#
+# Status (run top-final-11): the stage builds no database yet. In its
+# first form an incremental global route gave the joined nets detours of
+# up to 158 um and its check stopped it; with L-shaped guides drawn by
+# hand the router stopped on two of them (DRT-0218); with the bounding-box
+# guides below, the detailed route's round 0 reached 37,858 violations
+# half way (740 for the third stage's route at that point) and was
+# stopped. The likely cause: guides one to three gcells wide over the
+# coded buffers, where the leg's wires already take half of M7, crowd the
+# joined nets into the same few tracks.
 source flow/te_top/settings.tcl
 source flow/scripts/reports.tcl
 source flow/scripts/corners.tcl
@@ -161,6 +172,49 @@ foreach inst [$block getInsts] {
     break
   }
 }
+# Taking a buffer out shortens its paths, so hold is bounded first, on
+# the extraction: a buffer goes only if the hold slack at each of its
+# sinks, less the whole delay from its driver's output to that sink (as
+# though the joined net had no delay at all), stays at 5 ps or more. On
+# the third stage's route this keeps 5 of 245: four hold buffers of the
+# AXI4-Lite link and one repeater of a leg net.
+proc pin_value {pin name} {
+  set v [get_property $pin $name]
+  return [expr {$v eq "" ? "" : $v}]
+}
+set kept_for_hold 0
+set chosen {}
+set worst_bound 1e9
+foreach item $candidates {
+  lassign $item inst driver sinks pair side span
+  set dpin [sta_pin $driver]
+  set bound 1e9
+  foreach sink $sinks {
+    set spin [sta_pin $sink]
+    set slack [pin_value $spin slack_min]
+    if {$slack eq ""} continue
+    set delay 0.0
+    foreach rf {rise fall} {
+      set a0 [pin_value $dpin arrival_min_$rf]
+      set a1 [pin_value $spin arrival_min_$rf]
+      if {$a0 eq "" || $a1 eq ""} {
+        error "eco4: no arrival at [get_full_name $dpin] or [get_full_name $spin]"
+      }
+      set delay [expr {max($delay, $a1 - $a0)}]
+    }
+    set bound [expr {min($bound, $slack - $delay)}]
+  }
+  if {$bound < 5.0} {
+    incr kept_for_hold
+    puts [format "eco4: %s kept for hold (bound %.1f ps)" [$inst getName] $bound]
+    continue
+  }
+  set worst_bound [expr {min($worst_bound, $bound)}]
+  lappend chosen $item
+}
+set candidates $chosen
+puts [format "eco4: %d buffers kept for hold; the hold slack of the rest stays at %.1f ps or more" $kept_for_hold $worst_bound]
+
 set count [dict create]
 foreach item $candidates {
   dict incr count "pair [lindex $item 3] [lindex $item 4]"
@@ -170,16 +224,10 @@ if {[llength $candidates] == 0} {
   error "eco4: no buffer matched; the stage is meant for the strips' pass-through repeaters"
 }
 
-global_route -start_incremental
-
 set joined {}
 set deleted {}
-set removed {}
 # Each buffer is taken out by hand: its sinks move to its input's net, and
-# the buffer and its output net, left without connections, are deleted
-# once the incremental global route has ended. (remove_buffers stopped
-# here with GRT-0703 in the incremental global route's update, and
-# deleting them at once made that route's update crash.)
+# the buffer and its output net are deleted.
 foreach item $candidates {
   lassign $item inst driver sinks pair side span
   set a [$inst findITerm A]
@@ -199,7 +247,8 @@ foreach item $candidates {
     $sink connect $in_net
   }
   lappend deleted [$out_net getName]
-  lappend removed [list $inst $out_net]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
 }
 set length_after 0
 foreach item $candidates {
@@ -383,13 +432,72 @@ foreach name [lsort -unique $touched] {
 }
 puts "eco4: wires of $taken more nets taken up (beside the repeaters and $markers marker sources)"
 
-global_route -end_incremental
-foreach item $removed {
-  lassign $item inst net
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
+# Guides for the joined and the scan-input nets, drawn by hand. The
+# incremental global route (the stage's first form, run top-final-11) had
+# the vertical layers over pair 0 full in its model and sent 89 of these
+# nets over 100 um out of their way, although the detailed route leaves
+# about 70% of the M5 tracks over the coded buffers free. Each net gets
+# one guide a layer, M1 to M7, over the bounding box of its pins grown by
+# one gcell, each joined to the layer above: the joined nets' boxes are
+# narrow columns over the coded buffers, where only M5 to M7 are free.
+# (L-shaped corridors, tried first, left two nets to tile 6's pins
+# unconnected for the router, DRT-0218.) The other nets whose wires were
+# taken up keep their guides, since their pins did not move.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set tech [[ord::get_db] getTech]
+foreach name {M1 M2 M3 M4 M5 M6 M7} {
+  set layer($name) [$tech findLayer $name]
 }
-puts "eco4: [llength $removed] buffers and their output nets deleted"
+proc cell_index {grid_list v} {
+  set index 0
+  for {set i 0} {$i < [llength $grid_list]} {incr i} {
+    if {[lindex $grid_list $i] <= $v} {
+      set index $i
+    }
+  }
+  return $index
+}
+proc cell_hi {grid_list i last} {
+  set j [expr {$i + 1}]
+  if {$j >= [llength $grid_list]} {
+    return $last
+  }
+  return [lindex $grid_list $j]
+}
+set die [$block getDieArea]
+set drawn 0
+foreach net [concat $joined $scan_nets] {
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set ix0 1e9
+  set iy0 1e9
+  set ix1 -1
+  set iy1 -1
+  foreach iterm [$net getITerms] {
+    lassign [pin_xy $iterm] px py
+    set ix [cell_index $grid_x $px]
+    set iy [cell_index $grid_y $py]
+    set ix0 [expr {min($ix0, $ix - 1)}]
+    set iy0 [expr {min($iy0, $iy - 1)}]
+    set ix1 [expr {max($ix1, $ix + 1)}]
+    set iy1 [expr {max($iy1, $iy + 1)}]
+  }
+  set ix0 [expr {max(0, $ix0)}]
+  set iy0 [expr {max(0, $iy0)}]
+  set ix1 [expr {min([llength $grid_x] - 1, $ix1)}]
+  set iy1 [expr {min([llength $grid_y] - 1, $iy1)}]
+  set box [odb::new_Rect [lindex $grid_x $ix0] [lindex $grid_y $iy0] \
+    [cell_hi $grid_x $ix1 [$die xMax]] [cell_hi $grid_y $iy1 [$die yMax]]]
+  foreach {name via} {M1 M2 M2 M3 M3 M4 M4 M5 M5 M6 M6 M7 M7 M7} {
+    odb::dbGuide_create $net $layer($name) $layer($via) $box 0
+  }
+  incr drawn
+}
+puts "eco4: guides drawn for $drawn nets"
+
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
@@ -398,22 +506,33 @@ foreach net [$block getNets] {
   }
 }
 puts "eco4: $unrouted nets without a wire before the detailed route"
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+    puts "eco4: [$net getName] has neither wire nor guides"
+    incr unguided
+  }
+}
+if {$unguided > 0} {
+  error "eco4: $unguided nets have neither wire nor guides"
+}
 write_db build/te_top/eco4_placed.odb
 
-# The joined nets are judged on global-route parasitics (every other net
-# too, so the summary is an estimate): no sink over 300 ps of slew at SS,
-# 20 ps under the limit, and no setup or hold miss through them.
-estimate_parasitics -global_routing
-eco_summary "global route (estimate)"
+# The joined and scan-input nets are judged on placement parasitics, whose
+# straight Steiner trees the hand-drawn guides follow: no pin over 300 ps
+# of slew at SS, 20 ps under the limit, and no setup miss through them.
+# Every other net is estimated too, the clocks among them, so hold is not
+# judged here: it was bounded on the extraction before the edits.
+estimate_parasitics -placement
 set worst_slew 0.0
 set worst_setup 1e9
-set worst_hold 1e9
 foreach net [concat $joined $scan_nets] {
   foreach iterm [$net getITerms] {
     set pin [sta_pin $iterm]
     set slew [pin_slew $iterm]
     set worst_slew [expr {max($worst_slew, $slew)}]
-    foreach {kind var} {slack_max worst_setup slack_min worst_hold} {
+    foreach {kind var} {slack_max worst_setup} {
       set slack [get_property $pin $kind]
       if {$slack ne "" && $slack < [set $var]} {
         set $var $slack
@@ -421,13 +540,13 @@ foreach net [concat $joined $scan_nets] {
     }
   }
 }
-puts [format "eco4: joined and scan nets on global-route parasitics: worst slew %.1f ps, setup slack %.1f ps, hold slack %.1f ps" \
-  $worst_slew $worst_setup $worst_hold]
-if {$worst_slew > 300.0 || $worst_setup < 0 || $worst_hold < 0} {
-  error "eco4: a joined or scan net misses its slew or timing on global-route parasitics"
+puts [format "eco4: joined and scan nets on placement parasitics: worst slew %.1f ps, setup slack %.1f ps" \
+  $worst_slew $worst_setup]
+if {$worst_slew > 300.0 || $worst_setup < 0} {
+  error "eco4: a joined or scan net misses its slew or timing on placement parasitics"
 }
 if {$unrouted > 600} {
-  error "eco4: $unrouted nets without a wire; the incremental route is meant for hundreds at most"
+  error "eco4: $unrouted nets without a wire; this route is meant for hundreds at most"
 }
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
