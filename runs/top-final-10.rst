@@ -83,6 +83,20 @@ them out is not known, since its report was not kept. The IR drop, which
 counts each tile copy at its run's power, is the same in both (2.211%
 against 2.21%).
 
+Release bars
+------------
+
+The same layout was then judged with the release bars (``signoff run
+signoff/te_top.toml -j 10 --release``, its own folder, 1 hour 57 minutes,
+beside the fourth ECO stage's trials and the CI run): ``SIGNOFF FAIL
+te_top (not signed off): 28 passed; failed: routing, lvs``. Under the
+release bars an open item fails, so the two pending items fail as they
+must; every other check passes, the mutants with the release draw (the
+same three survivors), DRC on the same 456 windows, and the record
+check, which compares the run's 22 figures with ``runs/signoff.csv``.
+The tile's release-bar run on its layout passed in the release run of
+release 1.0 (``runs/release-1.0.rst``).
+
 The project's own checks
 ------------------------
 
