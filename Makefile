@@ -318,7 +318,7 @@ $(TOP)/eco4.odb: $(TOP)/eco4.stamp
 # other wire kept: in its own timer no slew is left and setup and hold are
 # unchanged, and its route converged to 10 violations in the same halo as
 # the second's 9 (run top-final-9). Release 1.0 was cut at TOP_ECO=2.
-# The fourth stage (TOP_ECO=4) takes the repair stage's repeaters out of
+# The fourth stage (TOP_ECO=4) takes the repair's repeaters out of
 # the fetch strips and puts repeaters on the tiles' scan inputs. On the
 # third stage's route it builds no database yet: an incremental global
 # route detoured the joined nets, and with guides drawn by hand the

@@ -380,10 +380,11 @@ here.
        driver and sinks all lie outside it (155 in pair 0's right strip,
        11 to 30 in each strip of pairs 1 and 2). 182 are the middle
        repeaters of straight nets from the hub's top edge to the channel
-       above pair 0, over fetch unit 0's coded buffer: repair put them
-       over the SRAM and legalisation pushed them 17 to 35 um into the
-       strip, whose vertical layers then carry 364 net ends with no pin
-       there. The markers are stacked M7 to M5 vias of such nets in the
+       above pair 0, over fetch unit 0's coded buffer, 161 of them from
+       the placement stage's electrical repair: their nets run straight
+       over the SRAM, and legalisation has moved them 17 to 35 um into
+       the strip, whose vertical layers then carry 364 net ends with no
+       pin there. The markers are stacked M7 to M5 vias of such nets in the
        halo (run ``top-final-11``, read on the route of ``top-final-9``)
      - Serious
      - Taking them out on the routed database failed: the fourth ECO
@@ -394,9 +395,8 @@ here.
        stopped it; with guides drawn by hand, the router stopped on two
        nets (DRT-0218) or, with bounding-box guides, its first round
        reached 37,858 violations half way and was stopped. The cure is
-       in the repair stage before the first detailed route: no repair
-       buffer that serves neither neighbour in a strip, or the coded
-       buffers' columns given their real capacity in the global route
+       in the placement stage's repair, before the first detailed route:
+       no repair buffer that serves neither neighbour in a strip
      - Read by hand on the route of ``top-final-9`` (DEF and database);
        the fourth ECO stage's run ``top-final-11``. Open in
        ``signoff/pending`` (routing, LVS)

@@ -28,14 +28,19 @@ read there with OpenROAD's Python interface and a reader of its DEF:
   buffers and inverters in each strip whose driver and every sink lie
   outside it, 191 in pair 0's left strip, 155 in its right strip, 25 and
   30 in pair 1's, 12 and 11 in pair 2's.
-* 182 of those in pair 0's left strip are ``wire`` repeaters of the
-  repair stage, each the middle repeater of a straight vertical net from
-  the hub's top edge (y 144 to 148 um) to the channel above pair 0 (y 240
-  to 241 um), with driver and sink at x 112 to 131 um, over the coded
-  buffer. Repair put each at its net's middle, over the SRAM, and
-  legalisation moved it to the nearest free row, 17 to 35 um away in the
-  strip: each such net runs across and back, and the strip's vertical
-  layers carry 364 net ends that have no pin of their own there.
+* 182 of those in pair 0's left strip are ``wire`` repeaters, each the
+  middle repeater of a straight vertical net from the hub's top edge (y
+  144 to 148 um) to the channel above pair 0 (y 240 to 241 um), with
+  driver and sink at x 112 to 131 um, over the coded buffer. Most come
+  from the placement stage's electrical repair (``repair_design`` in
+  ``flow/te_top/place.tcl``): counted the same way, the strip holds 161
+  ``wire`` buffers whose ends all lie outside it in the placement
+  database, 162 after the clock tree, 178 after the repair stage and 184
+  after the ECO stages. The net runs straight over the SRAM, where no
+  cell may stand, so legalisation has moved each repeater to the nearest
+  free row, 17 to 35 um away in the strip: each such net runs across and
+  back, and the strip's vertical layers carry 364 net ends that have no
+  pin of their own there.
 * Vertical wires crossing y = 197 um on the third stage's route: 263 on
   M3, 195 on M5 and 125 on M7 in the left strip (336, 252 and 189
   tracks at 36, 48 and 64 nm pitch, before the power stripes), against
@@ -150,10 +155,9 @@ What it settles
 ---------------
 
 The repeaters that crowd pair 0's strips are the cause of the halo's
-markers, and the cure is where the repair stage places them: with the
-strips closed to repair buffers that serve neither neighbour, or with
-the coded buffers' columns given their real capacity in the global
-route, before the first detailed route. On the routed database neither
+markers, and the cure is where the placement stage's repair places them:
+with the strips closed to repair buffers that serve neither neighbour,
+before the first detailed route. On the routed database neither
 the incremental global route nor narrow guides drawn by hand carry the
 joined nets over the coded buffers. This is the fourth route of the top
 aimed at the halo's markers, after the route of every net in the first

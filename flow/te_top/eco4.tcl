@@ -12,9 +12,10 @@
 # left strip, 12 in pair 2's), and 182 of them are the middle repeaters of
 # straight vertical nets from the hub's top edge (y 144 to 148 um) to the
 # channel above pair 0 (y 240 to 241 um), with driver and sink at x 112 to
-# 131 um, over the coded buffer. Repair put each repeater at its net's
-# middle, over the SRAM, and legalisation moved it 17 to 35 um to the
-# nearest free row, in the strip: each net then runs 2 x 20 to 35 um
+# 131 um, over the coded buffer, most of them from the placement stage's
+# repair (161 in the placement database). The net runs straight over the
+# SRAM, where no cell may stand, and legalisation moved each repeater 17
+# to 35 um to the nearest free row, in the strip: each net then runs 2 x 20 to 35 um
 # across and comes down beside the SRAM, and the strip's vertical layers
 # and the halo's via columns carry 364 net ends that have no pin of their
 # own there. The halo's shorts are stacked M7-M6-M5 vias of such nets.
