@@ -331,8 +331,8 @@ standard-cell area.
      - 7,817 by the sign-off command's cell_area_um2
      - `top-final-10.rst <top-final-10.rst>`_
    * - ``top-final-11``
-     - fourth ECO stage (``flow/te_top/eco4.tcl``) on the route of
-       ``top-final-9``
+     - 2c94ba6 and a9872bf (fourth ECO stage, ``flow/te_top/eco4.tcl``)
+       on the route of ``top-final-9``
      - 240 strip repeaters taken out, 46 scan-input repeaters; three
        forms, none routed: incremental global route (detours, stopped at
        its own check), L-shaped guides by hand (DRT-0218), bounding-box
@@ -345,6 +345,20 @@ standard-cell area.
      - not run
      - n/a
      - `top-final-11.rst <top-final-11.rst>`_
+   * - ``top-strips-1``
+     - 2b2aeb6 with the patches of ``flow/te_top/trials/``, on the
+       databases of ``top-final-5``'s stages
+     - repair's cells legalised with the fetch strips blocked: A in the
+       repair stage, to global route (766 overflowed edges against 721);
+       B in the placement stage, to placement (no pass-through repeater
+       left in the strips of pairs 0 and 1, against 161 and 118)
+     - 0 at placement (B)
+     - 0 (B)
+     - +14.4 at placement (B)
+     - 766 (A)
+     - not run
+     - 93,630 design area (B, unchanged)
+     - `top-strips-1.rst <top-strips-1.rst>`_
    * - ``function-1``
      - 7b702c7
      - bench, coverage, mutants
