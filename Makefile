@@ -7,7 +7,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 # thread counts are fixed per level, so that runs repeat exactly
 TILE_THREADS := 8
 TOP_THREADS := 6
-TOP_ROUTE_THREADS := 12
+TOP_ROUTE_THREADS := 14
 OPENROAD = openroad -threads $(THREADS) -no_init -exit
 GUI = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -gui
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*

@@ -355,17 +355,144 @@ stitch_scan_chains cfg_clk {{scan_in[19] scan_out[19]}} 2.16 $edges
 # it below with the rest of its net.
 buffer_ports
 
+# The tiles' scan inputs: each of the 16 nets runs from its port's input
+# buffer on the bottom edge straight to a tile's scan_in pin, 190 to 470 um
+# away. The tile's views give their input pins no slew limit, so repair
+# leaves these nets alone, and on an earlier route 13 of them reached the
+# pin at 458 to 1,257 ps at SS (design review, item O). Each gets a chain
+# of BUFx4f repeaters along an L path with no segment much over 130 um: up
+# from the driver to the band between the foot's macros and the pairs, along
+# it to the middle of the strip that the pin faces, then up that strip's
+# column, with a station in each 12 um channel between pairs that it
+# crosses.
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+set route_y [expr {([$tile_box(6) yMax] + [$tile_box(0) yMin]) / 2}]
+set channels [list [expr {([$tile_box(0) yMax] + [$tile_box(2) yMin]) / 2}] \
+                   [expr {([$tile_box(2) yMax] + [$tile_box(4) yMin]) / 2}]]
+set step [expr {130 * $dbu}]
+set strip_half [expr {round(6.05 * $dbu)}]
+set scan_repeaters 0
+foreach tile {0 1 2 3 4 5 6 7} {
+  set tile_inst [$block findInst u_tile_$tile]
+  foreach bit {0 1} {
+    set sink [$tile_inst findITerm "scan_in\[$bit\]"]
+    set net [$sink getNet]
+    set driver [output_iterm $net]
+    if {$driver eq "" || [llength [$net getITerms]] != 2} {
+      error "place: the scan_in\[$bit\] net of u_tile_$tile is not a net from one driver to the tile"
+    }
+    lassign [iterm_xy $driver] dx dy
+    lassign [iterm_xy $sink] px py
+    # the pin's strip: right of a pin on the tile's right edge, else left
+    if {abs($px - [$tile_box($tile) xMax]) < abs($px - [$tile_box($tile) xMin])} {
+      set cx [expr {[$tile_box($tile) xMax] + $strip_half}]
+    } else {
+      set cx [expr {[$tile_box($tile) xMin] - $strip_half}]
+    }
+    set stations {}
+    if {abs($cx - $dx) > 40 * $dbu} {
+      lappend stations [list $dx $route_y]
+      set sign [expr {$cx > $dx ? 1 : -1}]
+      for {set x [expr {$dx + $sign * $step}]} {abs($cx - $x) > 40 * $dbu && ($cx - $x) * $sign > 0} {set x [expr {$x + $sign * $step}]} {
+        lappend stations [list $x $route_y]
+      }
+    }
+    lappend stations [list $cx $route_y]
+    foreach y $channels {
+      if {($y - $route_y) * ($py - $route_y) > 0 && abs($y - $route_y) < abs($py - $route_y) - 30 * $dbu} {
+        lappend stations [list $cx $y]
+      }
+    }
+    # inserted from the tile's end, each repeater driving the last one added
+    set loads [list [sta_pin $sink]]
+    foreach station [lreverse $stations] {
+      lassign $station x y
+      set added [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name scan_repeater -net_name scan_in_chain]
+      set loads [list [sta_pin [[sta::sta_to_db_inst $added] findITerm A]]]
+      incr scan_repeaters
+    }
+  }
+}
+puts "place: $scan_repeaters repeaters on the tiles' 16 scan inputs"
+# Port buffers on the edges of the tiles' columns lie up to 60 um from the
+# nearest free row.
+detailed_placement -max_displacement {60 60}
+
 # electrical repair and legalization
 # repair_design leaves nets under case analysis alone, so scan_en is released
 # while its fanout to every scan flop is buffered. Repeaters on the long
 # spine and stream nets can land over a tile, up to 42 um from the nearest
 # row, beyond the legalizer's default reach, and the slews they leave after
 # that move are repaired in a second round.
+# Repair's new cells are legalised first with every other cell locked and
+# the fetch strips of pairs 0 to 2 blocked (between a tile and its coded
+# buffer). Legalised with the strips open, 161 of them, the middle
+# repeaters of straight nets from the hub to the channel above pair 0 that
+# run over fetch unit 0's coded buffer, were moved 17 to 35 um into pair
+# 0's strips, which serve neither their drivers nor their sinks, and the
+# router's last markers lay there (design review, item P; run
+# top-strips-1, which left none there at unchanged setup, hold and area).
+# Where no legal site lies within the first reach, a wider one is tried,
+# and failing that the cells are legalised with the strips open.
+proc box_of {name} {
+  set box [[$::block findInst $name] getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 for {set round 0} {$round < 2} {incr round} {
+  set before_repair [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_repair $inst 1
+  }
   estimate_parasitics -placement
   unset_case_analysis [get_ports scan_en]
   repair_design
   set_case_analysis 0 [get_ports scan_en]
+  set blockages {}
+  foreach pair {0 1 2} {
+    set left [expr {2 * $pair}]
+    set right [expr {2 * $pair + 1}]
+    lassign [box_of u_tile_$left] -> -> tlx1 ->
+    lassign [box_of u_tile_$right] trx0 -> -> ->
+    lassign [box_of "g_fetch\\\[$left\\\].u_fetch/u_buffer/u_macro"] fax0 fay0 -> fay1
+    lassign [box_of "g_fetch\\\[$right\\\].u_fetch/u_buffer/u_macro"] -> -> fbx1 ->
+    lappend blockages [odb::dbBlockage_create $block $tlx1 $fay0 $fax0 $fay1]
+    lappend blockages [odb::dbBlockage_create $block $fbx1 $fay0 $trx0 $fay1]
+  }
+  set locked {}
+  set new_cells 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before_repair $inst]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      incr new_cells
+    }
+  }
+  set failed 1
+  foreach reach {{80 80} {200 100}} {
+    set failed [catch {detailed_placement -max_displacement $reach} message]
+    if {!$failed} break
+    puts "place: round $round, no legal site outside the strips within $reach um ($message)"
+  }
+  puts "place: round $round, $new_cells cells from repair_design, legalised [expr {$failed ? {with the strips open} : {with the strips blocked}}]"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
   detailed_placement -max_displacement {60 60}
 }
 
