@@ -359,6 +359,17 @@ standard-cell area.
      - not run
      - 93,630 design area (B, unchanged)
      - `top-strips-1.rst <top-strips-1.rst>`_
+   * - ``top-final-12``
+     - bcf3da2 (placement stage: repair kept out of the fetch strips,
+       scan-input repeaters), every later stage built again
+     - global route (detailed route: see the record)
+     - +3.3 on global-route parasitics
+     - 0
+     - +1.5 on global-route parasitics
+     - 810 (M3 304, M5 340, M7 125)
+     - see the record
+     - 94,274 design area
+     - `top-final-12.rst <top-final-12.rst>`_
    * - ``function-1``
      - 7b702c7
      - bench, coverage, mutants

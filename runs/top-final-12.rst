@@ -1,0 +1,162 @@
+Top: built again from placement with repair kept out of the fetch strips
+========================================================================
+
+The fifth attempt at the halo markers of design review item P, and the
+first fix of item O in the flow: the top is built again from its global
+placement with the placement stage of commit bcf3da2
+(``flow/te_top/place.tcl``). Every later stage is the flow's own, by
+``make`` with the thread counts of the Makefile (placement and clock tree
+6, repair, routes and ECO stages 14). The floorplan, global placement,
+clock tree scripts and RTL are unchanged.
+
+What changed in the placement stage
+-----------------------------------
+
+* Each of the two ``repair_design`` rounds legalises its new cells first
+  with every older cell locked and a placement blockage over each fetch
+  strip of pairs 0 to 2 (tile edge to coded-buffer edge, the pair's
+  height), at a reach of 80 x 80 um, then 200 x 100 um; then the
+  blockages go and the whole placement is legalised as before. This is
+  trial B of run ``top-strips-1``.
+* The port buffers and the new scan-input repeaters are legalised before
+  the first repair round (in the trial, the port buffers stood unplaced
+  and locked during the blocked legalisation).
+* Each of the tiles' 16 ``scan_in`` nets gets a chain of ``BUFx4f``
+  repeaters (46 in all) along an L path with segments of at most about
+  130 um: up from the port's input buffer to the band between the foot's
+  macros and the pairs, along it, and up the middle of the strip that the
+  tile's pin faces, with a station in each channel between pairs (design
+  review, item O). These are the stations of the fourth ECO stage's
+  chains (run ``top-final-11``), placed before repair instead of on a
+  routed database.
+
+The first start stopped in the legalisation after the port buffers
+(DPL-0036 on 23 ``input`` and ``output`` buffers at the default reach);
+their reach is 60 x 60 um, as in the repair rounds, and the second start
+ran to its end in 10 minutes.
+
+Placement
+---------
+
+Read with OpenROAD's Python interface on the placement database; a
+pass-through buffer is one in a strip whose driver and every sink lie
+outside that strip (ports not counted as pins).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (placement database)
+     - Flow before (``top-final-5``'s placement)
+     - This run
+   * - Pass-through buffers, pair 0 left / right strip
+     - 165 / 123 (161 / 118 ``wire`` repeaters)
+     - 0 / 0
+   * - Pass-through buffers, pair 1 left / right strip
+     - 7 / 15
+     - 0 / 0
+   * - Pass-through port buffers, pair 2 left / right strip (``input`` +
+       ``output``)
+     - 43 + 3 / 7 + 18
+     - 43 + 3 / 7 + 36
+   * - Repair round 0 / 1: new cells, reach used
+     - 3,627 / 28 (trial B)
+     - 3,653 at 200 x 100 um / 2 at 80 x 80 um
+   * - Setup (ideal clocks, SS) / hold
+     - no violating endpoint / +14.4 ps
+     - no violating endpoint / +14.4 ps
+   * - Design area
+     - 93,630 um2, 42%
+     - 93,635 um2, 42%
+   * - Half-perimeter wire length change in the last legalisation
+     - n/a
+     - 1,179,841 to 1,171,904 um (-0.7%)
+
+The port-buffer counts of the flow's placement were read again here: run
+``top-strips-1`` gives 8 + 3 / 7 + 12 for them, but its own script on that
+database reads 43 + 3 / 7 + 18, so pair 2's left strip was not changed by
+the trial and only its right strip gained 18 output buffers, whose ports
+stand on the top edge above it.
+
+Slew at the tiles' ``scan_in`` pins, on placement parasitics after the
+clock tree stage (scratch script, SS): worst 77.5 ps (``u_tile_6``
+``scan_in[1]``), 46.2 to 77.5 ps over the 16 pins, against 1,491.7 ps on
+the clock tree database of ``top-final-5`` with the same script.
+
+Clock tree, repair and global route
+-----------------------------------
+
+The clock tree stage (15 minutes) gives the same figures as before to the
+last digit: the 17 SRAM branches with the same arrivals, 15 buffers at the
+``cfg_clk`` root, area 94,116 um2, setup +10.5 ps and hold +5.2 ps on
+placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top-final-5``'s stages
+     - This run
+   * - Repair stage, after repair: setup / hold (global-route parasitics)
+     - +10.5 / -1.7 ps
+     - +10.7 / -1.6 ps
+   * - Route stage: overflowed gcell edges
+     - 721 (M3 299, M5 225, M7 121, M6 65)
+     - 810 (M3 304, M5 340, M7 125, M4 20, M6 20, M2 1)
+   * - Route stage: setup / hold (global-route parasitics)
+     - -6.8 / -9.7 ps
+     - +3.3 / +1.5 ps
+   * - Route stage: slew violations (global-route parasitics)
+     - n/a
+     - 56, worst 602.3 ps (a pair register's D pin in pair 0's right
+       pair stage)
+   * - Route stage: wire length / design area
+     - 1,443,159 um / 94,258 um2
+     - 1,428,337 um / 94,274 um2
+   * - ``core_clk`` register arrivals at SS (min, median, max)
+     - n/a
+     - 717.9, 771.0, 838.1 ps
+
+Overflow entries of the route stage's congestion report by place (pair 0
+spans y 150.5 to 234.5 um; its left strip x 86.6 to 98.7 um, coded buffers
+to 165.2 um, right strip to 177.3 um), against trial A of ``top-strips-1``
+(766 edges):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Trial A
+     - This run
+   * - Pair 0, right strip
+     - 234
+     - 324
+   * - Pair 0, left strip
+     - 232
+     - 213
+   * - Pair 0, over the coded buffers
+     - 116
+     - 75
+   * - Pair 0, over the tiles (right / left)
+     - 72 / 9
+     - 74 / 11
+   * - Pair 2, over the coded buffers
+     - 10
+     - 10
+   * - Hub and foot
+     - 0
+     - 1
+
+All but 27 entries are vertical. The nets named in the right strip's
+entries are, by count, the spine's data nets into pair 0's pair stages
+(3,259 mentions), fetch unit and pair-stage nets, repair's nets, and
+pair 0's result returns; the new scan-input chains appear 54 times. So the
+overflow is the vertical demand through pair 0's rows, as before, and no
+longer that of repeaters standing in the strips. The channel reports at
+the spine's mouth and in the hub strip show no overflow. Pictures of this
+route: ``te_top_route_6.png`` (placement) and
+``te_top_route_6_congestion.png``.
+
+The detailed route was started on this route, since the previous routes
+with 721 overflowed edges in the same places converged, setup and hold
+are positive on global-route parasitics, and the markers that were left
+had the strips' repeaters as their cause.
