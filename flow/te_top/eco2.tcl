@@ -25,11 +25,13 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # Net names
-# The first ECO stage names each port register's delay buffer and its
-# output net alike (port_clock_delay_N). A netlist then declares one name
-# twice, which a Verilog reader refuses, and a SPEF reader takes the net's
+# The first ECO stage named each port register's delay buffer and its
+# output net alike (port_clock_delay_N) up to the layout of run
+# top-final-10; it now adds _net itself. A netlist with one name declared
+# twice is refused by a Verilog reader, and a SPEF reader takes the net's
 # nodes for the instance's pins, so the nets lose their parasitics. Every
-# net that shares an instance's name gets _net added; nothing else changes.
+# net that still shares an instance's name gets _net added; nothing else
+# changes.
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]

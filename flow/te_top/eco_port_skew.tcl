@@ -206,7 +206,10 @@ dict for {clock entry} [eco_port_spread $port_regs moved] {
       set name port_clock_delay_$eco_delay_count
       incr eco_delay_count
       set buffer [odb::dbInst_create $block $eco_delay_master $name]
-      set new_net [odb::dbNet_create $block $name]
+      # The net is not named as its buffer: a netlist would declare one
+      # name twice, and a SPEF reader would take the net's nodes for the
+      # instance's pins (design review, item M).
+      set new_net [odb::dbNet_create $block ${name}_net]
       $new_net setSigType CLOCK
       $clk disconnect
       $clk connect $new_net
