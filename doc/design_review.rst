@@ -373,7 +373,12 @@ here.
        on all 16 (46 in all; their segments at most 175.1 ps on
        placement parasitics), but it stopped before its route for the
        reasons of item P (run ``top-final-11``), so the layout keeps the
-       slews above. Open
+       slews above. The placement stage now puts the same chains on the
+       16 nets before repair (commit bcf3da2): on placement parasitics
+       after the clock tree the tiles' ``scan_in`` pins see 46.2 to 77.5
+       ps at SS (scratch script, run ``top-final-12``), against 1,491.7 ps
+       on the earlier build's clock tree database. Open until read on an
+       extracted route of that build
    * - P
      - The router's last markers all lie in pair 0's left fetch strip and
        its SRAM halo. That strip holds 191 buffers and inverters whose
@@ -396,7 +401,17 @@ here.
        nets (DRT-0218) or, with bounding-box guides, its first round
        reached 37,858 violations half way and was stopped. The cure is
        in the placement stage's repair, before the first detailed route:
-       no repair buffer that serves neither neighbour in a strip
+       no repair buffer that serves neither neighbour in a strip. The
+       placement stage now does so (commit bcf3da2): each repair
+       round's new cells are legalised with every older cell locked and
+       the fetch strips of pairs 0 to 2 blocked, then the whole placement
+       as before
      - Read by hand on the route of ``top-final-9`` (DEF and database);
-       the fourth ECO stage's run ``top-final-11``. Open in
-       ``signoff/pending`` (routing, LVS)
+       the fourth ECO stage's run ``top-final-11``. The top built again
+       on the new placement stage (run ``top-final-12``): no pass-through
+       repeater in the strips of pairs 0 and 1 (165 and 123 before), its
+       detailed route and its first ECO stage's route leave no marker in
+       pair 0's left strip or its halo; the ECO route's 14 markers are
+       shorts of one net over tile 1's edge, a guide of the global route.
+       Open in ``signoff/pending`` (routing, LVS) until that build's
+       sign-off run

@@ -160,3 +160,92 @@ The detailed route was started on this route, since the previous routes
 with 721 overflowed edges in the same places converged, setup and hold
 are positive on global-route parasitics, and the markers that were left
 had the strips' repeaters as their cause.
+
+Detailed route
+--------------
+
+``make build/te_top/detail.odb`` (``detailed_route -droute_end_iter 16``,
+14 threads, 1 h 25 min of routing from 20:42 UTC). Violations after each
+round, from the stage's log, against the detail stage of ``top-final-5``
+(12 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rounds
+     - ``top-final-5``
+     - This run
+   * - 0, 1, 2
+     - 20,321, 5,407, 5,223
+     - 19,805, 5,097, 4,708
+   * - 3, 4, 5
+     - 762, 432, 277
+     - 356, 109, 84
+   * - last
+     - 55
+     - 72
+
+Where the 72 markers of ``build/te_top/reports/route_drc.rpt`` lie:
+
+* 51 on tile 6's pin edge in the foot (x 349.4 to 349.6 um, y 7 to 83
+  um), metal and end-of-line spacing on M4 to M6 at the VDD stripe ends:
+  the class of design review item K, which the first ECO stage's
+  stripe-end step mends (it did so on the route of ``top-final-5``, whose
+  detail stage left 52 there).
+* 21 on one net, ``u_spine/return_res_sum[60]``: shorts on M2 to M6
+  against tile 1's obstruction at its left edge (x 177.1 to 180.8 um, y
+  173.2 to 203.1 um) and against the VDD and VSS stripes there. The net
+  runs 78 um down pair 0's right strip, from an ``INVx1`` of the pair
+  stage at (174.9, 225.3) um to its return repeater in the hub at (174.8,
+  147.6) um, and the global route, with that strip's vertical layers
+  over capacity, laid part of it over the tile, where its report marks
+  capacity 0 on that net alone.
+* None in pair 0's left strip or its SRAM halo, where every earlier
+  route left its last markers (10 in ``top-final-9``): the cure of item P
+  holds at the detail stage.
+
+First ECO stage
+---------------
+
+``make build/te_top/eco.odb`` (``flow/te_top/eco_extract.tcl`` and
+``flow/te_top/eco.tcl``, commit d33fea8, 14 threads), on this run's
+detailed route. Its timer, on the extraction of that route (SS and FF
+loaded, one SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the stage's repair
+     - After it (before its route)
+   * - Setup (TNS)
+     - -84.4 ps (-593.5)
+     - +15.5 ps (0)
+   * - Hold (TNS)
+     - -24.1 ps (-276.2)
+     - +8.0 ps (0)
+   * - Slew violations
+     - 151
+     - 42
+   * - ``core_clk`` port registers against the mean of its 11,153
+       registers
+     - -96.0 to +24.6 ps, 4 beyond 5% of the period
+     - -29.2 to +24.6 ps, none beyond (12 delay buffers before 4 clock
+       pins)
+
+It pulled back the 16 VDD stripe ends at tile 6's pin edge with their
+vias, took up the 168 nets on the tile pins beside them, split one
+``cfg_clk`` net (worst sink slew 101.6 ps), and changed 398 cells (none
+moved by legalisation). Its detailed route of every net from the guides
+(1 h 19 min) gave, by round: 20,537, 5,157, 4,540, 422, 115, 63, 27, 27,
+24, 24, 24, 24, 20, 20, 24, 24, 17, 17, 14, 14, 14, 14.
+
+All 14 markers that it leaves (``build/te_top/reports/eco_drc.rpt``) are
+shorts of one net, ``u_spine/return_res_sum[60]``, against tile 1's
+obstruction on M2 to M6 and against the VDD and VSS stripes there, at x
+177.2 to 180.8 um, y 173.1 to 200.6 um: the net whose guide the global
+route laid over the tile's edge (above). The stripe ends at tile 6 and
+pair 0's left strip and halo hold none. This net's guide is kept by the
+ECO stage's incremental global route, since the net itself was not
+changed, so a route from the same guides lays it there again; it needs
+its own guide, clear of the tile, before the next route.
