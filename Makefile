@@ -273,7 +273,7 @@ $(TOP)/eco.odb: $(TOP)/eco.stamp
 # a second round on the first's extracted route: names, drive, slew,
 # capacitance and hold, then every net routed again from the guides
 $(TOP)/eco2.stamp: $(TOP)/eco.odb $(TILE_VIEWS) FORCE
-	$(call stamp,$(TOP)/eco.odb $(TILE_VIEWS) flow/te_top/eco2_extract.tcl flow/te_top/eco2.tcl flow/te_top/eco_port_skew.tcl $(ROUTE_SCRIPTS) $(KIT) $(TOP_FLOW))
+	$(call stamp,$(TOP)/eco.odb $(TILE_VIEWS) flow/te_top/eco2_extract.tcl flow/te_top/eco2.tcl flow/te_top/eco_port_skew.tcl flow/te_top/eco_tile_guides.tcl $(ROUTE_SCRIPTS) $(KIT) $(TOP_FLOW))
 
 $(TOP)/eco2.odb: THREADS := $(TOP_ROUTE_THREADS)
 $(TOP)/eco2.odb: $(TOP)/eco2.stamp
@@ -284,7 +284,7 @@ $(TOP)/eco2.odb: $(TOP)/eco2.stamp
 # each net whose routed length breaks the slew limit, and the nets of the
 # second round's router markers routed again, every other wire kept
 $(TOP)/eco3.stamp: $(TOP)/eco2.odb $(TILE_VIEWS) FORCE
-	$(call stamp,$(TOP)/eco2.odb $(TOP)/reports/eco2_drc.rpt $(TILE_VIEWS) flow/te_top/eco3_extract.tcl flow/te_top/eco3.tcl $(ROUTE_SCRIPTS) $(KIT) $(TOP_FLOW))
+	$(call stamp,$(TOP)/eco2.odb $(TOP)/reports/eco2_drc.rpt $(TILE_VIEWS) flow/te_top/eco3_extract.tcl flow/te_top/eco3.tcl flow/te_top/eco_tile_guides.tcl $(ROUTE_SCRIPTS) $(KIT) $(TOP_FLOW))
 
 $(TOP)/eco3.odb: THREADS := $(TOP_ROUTE_THREADS)
 $(TOP)/eco3.odb: $(TOP)/eco3.stamp
@@ -318,6 +318,9 @@ $(TOP)/eco4.odb: $(TOP)/eco4.stamp
 # other wire kept: in its own timer no slew is left and setup and hold are
 # unchanged, and its route converged to 10 violations in the same halo as
 # the second's 9 (run top-final-9). Release 1.0 was cut at TOP_ECO=2.
+# The second and third stages redraw the guides that their incremental
+# global route laid over a tile that a net does not connect
+# (eco_tile_guides.tcl, run top-final-12).
 # The fourth stage (TOP_ECO=4) takes the repair's repeaters out of
 # the fetch strips and puts repeaters on the tiles' scan inputs. On the
 # third stage's route it builds no database yet: an incremental global

@@ -249,3 +249,31 @@ pair 0's left strip and halo hold none. This net's guide is kept by the
 ECO stage's incremental global route, since the net itself was not
 changed, so a route from the same guides lays it there again; it needs
 its own guide, clear of the tile, before the next route.
+
+The ECO stages' own timer on this route, extracted again (``make
+top-eco-check ECO_STAGE=eco``, 6 threads): setup +7.4 ps, hold -18.6 ps
+(TNS -90.7 ps), 52 slew and no capacitance violations, the worst 680.6 ps
+at ``u_spine/g_pair[0].g_side[1].u_pair/pair_data[343]`` (D), most of them
+pair 0's pair-stage data pins and leg repeaters on routed leg nets. These
+are the classes that the second and third ECO stages mend (drive and hold
+on the extraction, repeaters on routed lengths), as they did after the
+first ECO stage of ``top-final-7``.
+
+The net's guide, read on the first ECO stage's database with OpenROAD's
+Python interface: M6 from x 174.4 to 181.3 um at y 199 um, then M5 down at
+x 180.7 to 181.3 um from y 199.5 to 174.4 um, then M4 back, that is 3.5 um
+inside tile 1, which blocks M1 to M6. Searching every net's guides on M1
+to M6 for one more than a gcell inside a tile that the net has no pin on
+finds two nets: this one and ``g_fetch[1].u_fetch/_0051_``, which the
+router happened to route clean. ``flow/te_top/eco_tile_guides.tcl`` (in
+the second and third ECO stages after their incremental global route)
+redraws such guides over the box of the net's pins grown by one gcell,
+M1 to M7, and stops the stage if that box lies over a tile too. Run by
+hand on the first ECO stage's database it redrew both nets (x 173.85 to
+175.56 um, y 146.49 to 226.29 um for ``return_res_sum[60]``, inside the
+strip), and run again right after it found none. No route has used
+those guides yet.
+
+Still to come on this build: the second and third ECO stages, fill, the
+sign-off run with ``--record``, flat timing and the project's own checks
+on the final database, and the hand-off views and power built again.

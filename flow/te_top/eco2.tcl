@@ -221,6 +221,8 @@ puts "eco2: [llength $changed] new, resized or moved cells"
 
 global_route -end_incremental
 check_placement -verbose
+# guides that the global route laid over a tile (eco_tile_guides.tcl)
+source flow/te_top/eco_tile_guides.tcl
 write_db build/te_top/eco2_placed.odb
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer

@@ -290,6 +290,8 @@ foreach name [lsort -unique $touched] {
 puts "eco3: wires of $taken nets taken up ([llength [lsort -unique $touched]] named, $markers marker sources)"
 
 global_route -end_incremental
+# guides that the global route laid over a tile (eco_tile_guides.tcl)
+source flow/te_top/eco_tile_guides.tcl
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
