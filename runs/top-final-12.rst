@@ -274,6 +274,91 @@ hand on the first ECO stage's database it redrew both nets (x 173.85 to
 strip), and run again right after it found none. No route has used
 those guides yet.
 
-Still to come on this build: the second and third ECO stages, fill, the
-sign-off run with ``--record``, flat timing and the project's own checks
-on the final database, and the hand-off views and power built again.
+Second ECO stage
+----------------
+
+``make build/te_top/eco2.odb`` (``flow/te_top/eco2_extract.tcl`` and
+``flow/te_top/eco2.tcl``, commit 90deca7, 14 threads), on the first ECO
+stage's route. Its timer, on that route's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the stage's changes
+     - After drive, repair and hold (before its route)
+   * - Setup (TNS)
+     - +7.4 ps (0)
+     - +15.6 ps (0)
+   * - Hold (TNS)
+     - -18.6 ps (-90.7)
+     - +8.0 ps (0)
+   * - Slew violations
+     - 52
+     - 19, worst 626.7 ps at ``pair_data[343]`` (D) of pair 0's right
+       pair stage
+   * - Port registers against their clock's mean
+     - ``core_clk`` -29.9 to +24.4 ps, ``cfg_clk`` -20.5 to +56.5 ps, none
+       beyond 5% of the period
+     - the same
+
+It gave 164 drivers of nets over 288 ps twice their drive, changed 218
+cells in all (legalisation moved them at most 10.9 um), and its guide
+check redrew the two nets that the first ECO stage's global route had laid
+over tile 1 (``u_spine/return_res_sum[60]`` and
+``g_fetch[1].u_fetch/_0051_``). Its detailed route of every net from the
+guides (1 h 21 min) gave, by round: 21,407, 5,377, 4,942, 590, 95, 30, 25,
+25, 0. **No violation is left** (``build/te_top/reports/eco2_drc.rpt`` is
+empty): the first route of the top with none, and the first with none in
+pair 0's left strip and halo.
+
+Third ECO stage
+---------------
+
+``make build/te_top/eco3.odb`` (``flow/te_top/eco3_extract.tcl`` and
+``flow/te_top/eco3.tcl``, 14 threads), on the second ECO stage's route.
+Its first start (the stage of commit 90deca7) read in its timer, on that
+route's extraction, setup +10.2 ps, 18 slew violations on 9 nets, and
+**hold -6.9 ps (TNS -19.2 ps)**: the second stage's hold repair had
+predicted +8.0 ps on the first stage's extraction, and its route of every
+net moved the wires under it. That stage has no hold step, so the start
+was stopped before its route, and the stage now repairs hold with the
+kit's delay cells (8 ps kept, setup slack not given up) after its
+repeaters, legalises those cells with the repeaters and takes up their
+nets and those of their neighbours with the rest. The second start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (the stage's timer)
+     - Before
+     - After repeaters
+     - After hold repair (before its route)
+   * - Setup (TNS)
+     - +10.2 ps (0)
+     - +10.2 ps (0)
+     - +10.2 ps (0)
+   * - Hold (TNS)
+     - -6.9 ps (-19.2)
+     - -6.9 ps (-19.2)
+     - +8.0 ps (0)
+   * - Slew violations
+     - 18 (9 nets over 310 ps)
+     - 2
+     - 2
+
+Nine ``BUFx4f`` repeaters: six on leg nets of 98 to 102 um driven by an
+``INVx1`` in the leg (worst 542.6 ps), three on nets of 88 to 135 um from
+a repair buffer. The hold repair found 18 endpoints and inserted 15
+delay buffers: five in the leg below pair 0, three in the right strips
+of pairs 0 and 2, two in pair 1's left strip, one in the ``cfg_clk``
+link, two in the hub and two in the foot.
+The wires of 255 nets were taken up (288 named, none from router markers,
+since the second stage left none), and the guide check found no guide over
+a tile. Its detailed route (50 min) gave, by round: 1,524, 117, 58, 7, 4,
+4, 0. **No violation is left** (``build/te_top/reports/eco3_drc.rpt`` is
+empty).
+
+Still to come on this build: fill, the sign-off run with ``--record``,
+flat timing and the project's own checks on the final database, and the
+hand-off views and power built again.

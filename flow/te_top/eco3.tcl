@@ -1,6 +1,7 @@
 # third ECO round on the routed top: a repeater on each net whose routed
-# length breaks the slew limit, and the nets of the second ECO stage's
-# router markers routed again, with every other wire kept
+# length breaks the slew limit, the hold misses that the second ECO
+# stage's route left repaired with delay cells, and the nets of the second
+# ECO stage's router markers routed again, with every other wire kept
 #
 # The second ECO stage routes every net again from the guides. Its sign-off
 # run (top-final-8) passed setup, hold and capacitance at every corner and
@@ -179,6 +180,32 @@ foreach item $candidates {
 }
 puts "eco3: [llength $repeaters] repeaters"
 
+# Hold on the second ECO stage's route: its repair predicted +8.0 ps on
+# the first stage's extraction, and the route of every net that followed
+# left -6.9 ps (tns -19.2 ps) in this stage's timer on run top-final-12.
+# The kit's delay cells repair it here with 8 ps kept, as in the second
+# stage, without giving up setup slack; the buffers are legalised and
+# routed with the repeaters, every other wire kept, so the prediction
+# holds for all but the nets taken up.
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+eco_summary repeaters
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 8 -repair_tns 100
+set_dont_use $dont_use
+set hold_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend repeaters $inst
+    incr hold_cells
+  }
+}
+puts "eco3: $hold_cells new or resized cells from the hold repair"
+eco_summary "hold repaired"
+
 # New cells are legalised with every other cell locked.
 set locked {}
 foreach inst [$block getInsts] {
@@ -210,16 +237,35 @@ check_placement -verbose
 # computed anew), and the nets of the second ECO stage's router markers.
 # A margin of 2 um all round named 1,157 nets for 13 repeaters.
 set margin [expr {$dbu / 2}]
+# standard cells by the bottom of their box, read once: the hold repair
+# adds tens of cells, and a pass over every instance for each took minutes
+set by_row [dict create]
+foreach other [$block getInsts] {
+  if {[[$other getMaster] isBlock]} continue
+  set obox [$other getBBox]
+  dict lappend by_row [$obox yMin] [list $other [$obox xMin] [$obox yMin] [$obox xMax] [$obox yMax]]
+}
+set tallest 0
+foreach master_name [lsort -unique [dict values $masters_before]] {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master ne "NULL" && ![$master isBlock] && [$master getHeight] > $tallest} {
+    set tallest [$master getHeight]
+  }
+}
 foreach inst $repeaters {
   set box [$inst getBBox]
   lassign [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] + 10}] \
              [expr {[$box xMax] + $margin}] [expr {[$box yMax] - 10}]] x0 y0 x1 y1
   puts [format "eco3: %s placed at (%.2f, %.2f) um" [$inst getName] \
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-  foreach other [$block getInsts] {
-    set obox [$other getBBox]
-    if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
-    if {[[$other getMaster] isBlock]} continue
+  set near {}
+  dict for {row cells} $by_row {
+    if {$row > $y1 || $row < $y0 - $tallest} continue
+    lappend near {*}$cells
+  }
+  foreach item $near {
+    lassign $item other ox0 oy0 ox1 oy1
+    if {$ox1 < $x0 || $ox0 > $x1 || $oy1 < $y0 || $oy0 > $y1} continue
     foreach iterm [$other getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
