@@ -377,8 +377,14 @@ here.
        16 nets before repair (commit bcf3da2): on placement parasitics
        after the clock tree the tiles' ``scan_in`` pins see 46.2 to 77.5
        ps at SS (scratch script, run ``top-final-12``), against 1,491.7 ps
-       on the earlier build's clock tree database. Open until read on an
-       extracted route of that build
+       on the earlier build's clock tree database. On that build's
+       extracted route (the third ECO stage's database, extraction of
+       ``flow/te_top/eco_check_extract.tcl``, the same scratch script at
+       SS) the 16 pins see 41.3 to 120.0 ps (worst ``u_tile_1``
+       ``scan_in[0]``), against up to 1,257 ps on the route of
+       ``top-final-8``. Mended in the layout; the tile's views still
+       carry no slew limit on their input pins, so no timer checks these
+       nets
    * - P
      - The router's last markers all lie in pair 0's left fetch strip and
        its SRAM halo. That strip holds 191 buffers and inverters whose
@@ -412,6 +418,23 @@ here.
        repeater in the strips of pairs 0 and 1 (165 and 123 before), its
        detailed route and its first ECO stage's route leave no marker in
        pair 0's left strip or its halo; the ECO route's 14 markers are
-       shorts of one net over tile 1's edge, a guide of the global route.
-       Open in ``signoff/pending`` (routing, LVS) until that build's
-       sign-off run
+       shorts of one net over tile 1's edge, a guide of the global route,
+       which the second and third ECO stages redraw
+       (``flow/te_top/eco_tile_guides.tcl``). Both their routes end with
+       no violation, and that build's sign-off run passes routing and LVS
+       (run ``top-final-12``)
+   * - Q
+     - The second ECO stage repairs hold on the extraction of the route
+       before it and then routes every net again from the guides. On the
+       build of run ``top-final-12`` its repair predicted +8.0 ps, and the
+       new route's wires left -6.9 ps (TNS -19.2 ps, 18 endpoints) in the
+       third ECO stage's timer, a stage that had no hold step
+     - Serious
+     - The third ECO stage, whose route keeps every wire but those of the
+       tens of nets it changes, repairs hold with the kit's delay cells
+       after its repeaters (8 ps kept, setup slack not given up): 15
+       buffers, legalised with every other cell locked and routed with
+       the repeaters
+     - The ECO stages' timer on the third stage's extracted route: hold
+       +7.4 ps, setup +10.2 ps. The sign-off run of ``top-final-12``:
+       hold +14.4 ps at SS, +12.2 ps at TT, +7.4 ps at FF in both modes

@@ -11,16 +11,14 @@ M1 to M7. Its supply is fed on M8 and M9, which the chip grid must connect
 at the bump sites. The ports and registers are given in the Maesteg-TE
 interface manual.
 
-These notes describe the top's layout of run ``top-final-10``: the third
-ECO stage's route, after release 1.0, whose layout was that of run
-``top-final-8``. The top is not signed off. Its sign-off run fails on
-routing and LVS only (10 router violations and 4 shorts in pair 0's left
-fetch strip and the halo of fetch unit 0's coded buffer); setup, hold,
-slew, clocks, DRC on the windows drawn, IR drop and power pass. The
-tables of pins, clocks, scan, rails and power by corner describe that
-database and its sign-off report. Every figure of the top will change
-with the next database. The tile's final database (run ``tile-final-4``)
-is signed off.
+These notes describe the top's layout of run ``top-final-12``: the top
+built again from its global placement with repair kept out of the fetch
+strips, three ECO stages and fill, after release 1.0, whose layout was
+that of run ``top-final-8``. Its sign-off run gives ``SIGNOFF PASS``:
+setup, hold, slew, clocks, routing, DRC on the windows drawn, LVS, IR drop
+and power pass. The tables of pins, clocks, scan, rails and power by
+corner describe that database and its sign-off report. The tile's final
+database (run ``tile-final-4``) is signed off.
 
 The tables of measured figures are generated from the final databases and
 sign-off reports (see `Regenerating the figures`_), and each names the run
@@ -252,7 +250,7 @@ Power by corner
 ~~~~~~~~~~~~~~~
 
 The table below was measured on the final databases of runs
-``tile-final-4`` and ``top-final-10`` (``make power``, 15 minutes).
+``tile-final-4`` and ``top-final-12`` (``make power``).
 
 .. include:: integration/power_corners.rst
 
@@ -269,13 +267,14 @@ in total with which the sign-off run computes the IR drop.
 Known limits
 ------------
 
-* The top is not signed off. Its database of run ``top-final-10`` has 10
-  routing violations and 4 LVS shorts in pair 0's left fetch strip and
-  the halo beside fetch unit 0's coded buffer, as listed with figures in
-  the project's pending list.
+* The release bars of the sign-off command have not been run on the
+  signed-off top (run ``top-final-12``), only on the earlier layout of
+  run ``top-final-10``.
 * The tile's Liberty views give its input pins no slew limit, so the slew
   at the tiles' ``scan_in`` pins, which the top's ``scan_in`` ports drive
-  across the die, is checked by no timer (design review item O).
+  through repeater chains, is checked by no timer; a scratch script read
+  41.3 to 120.0 ps at SS on the third ECO stage's extracted route (design
+  review item O).
 * The SRAM timing views are typical only. Every slow-corner figure that
   rests on them, in the Liberty views and in the top's timing, is an
   estimate with a 10% derate.

@@ -361,14 +361,17 @@ standard-cell area.
      - `top-strips-1.rst <top-strips-1.rst>`_
    * - ``top-final-12``
      - bcf3da2 (placement stage: repair kept out of the fetch strips,
-       scan-input repeaters), every later stage built again
-     - global route (detailed route: see the record)
-     - +3.3 on global-route parasitics
+       scan-input repeaters), every later stage built again; ECO stages
+       of 90deca7 and 88a2924 (hold repair in the third)
+     - complete sign-off run, recorded: SIGNOFF PASS, 29 checks pass; flat timing at
+       SS and FF, scan shift and layout figures pass
+     - +10.2 extracted (+3.3 on global-route parasitics)
      - 0
-     - +1.5 on global-route parasitics
-     - 810 (M3 304, M5 340, M7 125)
-     - see the record
-     - 94,274 design area
+     - +7.4 at FF extracted
+     - 810 at the route stage (M3 304, M5 340, M7 125)
+     - 0 router violations after the second and third ECO stages'
+       routes; LVS passes; 0 judged DRC markers on 456 windows
+     - 94,274 design area at the route stage
      - `top-final-12.rst <top-final-12.rst>`_
    * - ``function-1``
      - 7b702c7

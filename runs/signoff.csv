@@ -25,16 +25,16 @@ te_top,bench_products_per_cycle,128
 te_top,bench_steady_from_ns,2112.7
 te_top,bench_steady_to_ns,3511.4
 te_top,bench_wait_cycles,0
-te_top,cell_area_um2,7816.7
+te_top,cell_area_um2,7824.49
 te_top,core_area_um2,223163
 te_top,die_area_um2,225220
 te_top,excepted_endpoints,32
 te_top,exceptions,4
-te_top,hold_slack_ns,0.0047
+te_top,hold_slack_ns,0.007442
 te_top,period_ns,0.8928
-te_top,power_mw,197.715
+te_top,power_mw,197.705
 te_top,products_per_lane_cycle,8
-te_top,setup_slack_ns,0.012007
+te_top,setup_slack_ns,0.010217
 te_top,synth_cells,33091
 te_top,timed_endpoints,64010
-te_top,wire_length_um,1.32847e+06
+te_top,wire_length_um,1.31463e+06

@@ -359,6 +359,103 @@ a tile. Its detailed route (50 min) gave, by round: 1,524, 117, 58, 7, 4,
 4, 0. **No violation is left** (``build/te_top/reports/eco3_drc.rpt`` is
 empty).
 
-Still to come on this build: fill, the sign-off run with ``--record``,
-flat timing and the project's own checks on the final database, and the
-hand-off views and power built again.
+The ECO stages' own timer on this route, extracted again
+(``flow/te_top/eco_check_extract.tcl`` and ``eco_check.tcl``, the
+commands of ``make top-eco-check ECO_STAGE=eco3`` run directly, 6
+threads): setup +10.2 ps, hold +7.4 ps, no slew and no capacitance
+violation. On the same extraction the tiles' 16 ``scan_in`` pins see
+41.3 to 120.0 ps at SS (scratch script; design review item O).
+
+Fill, stream and sign-off
+-------------------------
+
+``make top-final`` (``TOP_ECO=3``, 11 minutes) filled and streamed the
+third ECO stage's database. A first sign-off run was stopped after its
+LVS check, which passed on the layout and failed only with ``nothing
+fails under the pending row te_top:lvs: remove the row``: both pending
+rows (routing, LVS) were taken out, since the router's report is empty
+too, and the run was started again, ``signoff run signoff/te_top.toml -j
+12 --record`` with signoff 1.6d (1 hour 36 minutes), beside the project's own
+checks, the hand-off views and power.
+
+``SIGNOFF PASS te_top: 29 passed; not applicable: frozen, antenna,
+rebuilt, faults, record``. The run wrote its 20 figures to
+``runs/signoff.csv``; ``signoff/pending`` is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``top-final-10``
+     - This run
+   * - Setup, func, SS
+     - +12.0 ps
+     - +10.2 ps (``u_cfg/response_data[66]``); +143.2 ps at TT, +211.8
+       ps at FF
+   * - Hold, func and shift
+     - +15.0 ps at SS, +11.7 at TT, +4.7 at FF
+     - +14.4 ps at SS, +12.2 at TT, +7.4 at FF
+   * - Slew over 320 ps
+     - none: worst 308.0 ps at SS, 279.5 at TT, 268.5 at FF
+     - none: worst 306.1 ps at SS, 293.3 at TT, 294.6 at FF
+   * - Capacitance
+     - none over, worst 8.95 fF against 23.04
+     - none over, worst 12.02 fF against 23.04
+   * - ``core_clk`` port skew (limit 44.6 ps)
+     - 31.2 ps at SS, 23.0 at TT, 17.2 at FF
+     - 27.0 ps at SS, 19.6 at TT, 14.3 at FF
+   * - ``cfg_clk`` port skew (limit 89.3 ps)
+     - 54.5 ps at SS
+     - 54.9 ps at SS, 46.4 at TT, 42.7 at FF
+   * - Clock-pin slew at TT (limit 60 ps)
+     - 57.0 ps
+     - 56.5 ps
+   * - IR drop (limit 2.5% at the top)
+     - 2.211% VDD, 2.153% VSS
+     - 1.916% VDD (at bank 2), 2.149% VSS (at bank 0)
+   * - DRC
+     - 0 judged markers on 456 of 2,279 windows; 226,636 markers in 17
+       rules that stock blocks break too, not judged
+     - 0 judged markers on 456 of 2,279 windows; 229,484 markers in 18
+       rules that stock blocks break too, not judged
+   * - Router's rule violations
+     - 10, all in pair 0's left fetch strip and its halo
+     - none (the command's routing check passes)
+   * - LVS
+     - 4 shorts
+     - passes (metal and vias traced to the cells' pins; the kit has no
+       device deck)
+   * - Standard-cell area
+     - 7,816.7 um2
+     - 7,824.5 um2
+   * - Wire length
+     - 1,328,470 um
+     - 1,314,627 um
+   * - Power at TT, the command's total
+     - 197.7 mW
+     - 197.7 mW
+
+Project's own checks on the final database
+------------------------------------------
+
+* ``make scan-shift-top layout-figures-top``: ``CHECK scan_shift te_top
+  PASS`` (20 chains of 328 to 3,718 flops, 42,529 in all, 3,974 shift
+  cycles) and ``CHECK layout_figures te_top PASS`` (SLVT 14.2%, 6,466 of
+  45,382 cells; widest channel between stacked tiles 12.00 um; pins on
+  their edges).
+* ``make flat-timing`` (every tile copy's netlist and SPEF from the
+  tile's sign-off run with the top's from this run): ``CHECK flat_timing
+  SS PASS`` (setup +10.2 ps, hold +15.4 ps) and ``CHECK flat_timing FF
+  PASS`` (setup +205.9 ps, hold +3.9 ps).
+* ``make handoff`` (``READBACK te_top PASS``) and ``make power`` were
+  built again on this database, and ``make integration-doc
+  TOP_RUN=top-final-12`` measured the integration notes' tables on it.
+
+One slip of this session's bookkeeping is recorded here: a ``make
+top-eco-check`` started beside ``make top-final`` raced it on the first
+ECO stage's content stamp, which both rewrite, and deleted it, so that
+``make top-final`` began the first ECO stage again. It was stopped
+within a minute, before it wrote anything, and the stamp was written
+again from the same inputs (their digests unchanged), with its old date. The ECO check was
+then run by its two commands directly. Two ``make`` runs over the top's
+stages must not run side by side.
