@@ -1,6 +1,6 @@
-.. written by flow/integration/clocks.py (make integration-figures) from run ``top-final-10``, ``build/te_top/final/final.odb`` (sha256 eeafed8f1c2d); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile views ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a), ``build/te_tile/views/te_tile_ff.lib`` (sha256 f82cec3a85ed)
+.. written by flow/integration/clocks.py (make integration-figures) from run ``top-final-12``, ``build/te_top/final/final.odb`` (sha256 5506dd2c505b); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile views ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a), ``build/te_tile/views/te_tile_ff.lib`` (sha256 f82cec3a85ed)
 
-From run ``top-final-10``, ``build/te_top/final/final.odb`` (sha256 eeafed8f1c2d); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile views ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a), ``build/te_tile/views/te_tile_ff.lib`` (sha256 f82cec3a85ed):
+From run ``top-final-12``, ``build/te_top/final/final.odb`` (sha256 5506dd2c505b); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile views ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a), ``build/te_tile/views/te_tile_ff.lib`` (sha256 f82cec3a85ed):
 
 .. list-table::
    :header-rows: 1
@@ -21,8 +21,8 @@ From run ``top-final-10``, ``build/te_top/final/final.odb`` (sha256 eeafed8f1c2d
      - 11,153
      - SS
      - 595
-     - 685
-     - 724
+     - 686
+     - 727
      - 682
    * - ``te_top``
      - ``core_clk``
@@ -31,62 +31,62 @@ From run ``top-final-10``, ``build/te_top/final/final.odb`` (sha256 eeafed8f1c2d
      - FF
      - 374
      - 422
-     - 448
+     - 460
      - 422
    * - ``te_top``
      - ``core_clk``
      - SRAM clock pins
      - 17
      - SS
-     - 557
+     - 563
      - 600
-     - 629
-     - 599
+     - 624
+     - 601
    * - ``te_top``
      - ``core_clk``
      - SRAM clock pins
      - 17
      - FF
-     - 354
-     - 375
-     - 392
-     - 374
+     - 357
+     - 373
+     - 403
+     - 376
    * - ``te_top``
      - ``core_clk``
      - tile clock pins
      - 8
      - SS
-     - 410
-     - 458
-     - 485
-     - 450
+     - 404
+     - 461
+     - 478
+     - 451
    * - ``te_top``
      - ``core_clk``
      - tile clock pins
      - 8
      - FF
-     - 273
-     - 290
-     - 304
-     - 290
+     - 268
+     - 289
+     - 316
+     - 291
    * - ``te_top``
      - ``cfg_clk``
      - registers
      - 328
      - SS
-     - 571
-     - 672
-     - 713
-     - 658
+     - 569
+     - 677
+     - 715
+     - 660
    * - ``te_top``
      - ``cfg_clk``
      - registers
      - 328
      - FF
-     - 365
-     - 442
-     - 472
-     - 430
+     - 363
+     - 446
+     - 474
+     - 431
    * - ``te_tile``
      - ``core_clk``
      - registers, from the tile's own pin
@@ -110,16 +110,16 @@ From run ``top-final-10``, ``build/te_top/final/final.odb`` (sha256 eeafed8f1c2d
      - registers in the tiles, both trees
      - 31,048
      - SS
-     - 645
+     - 639
      - 
-     - 746
+     - 740
      - 698
    * - ``te_top``
      - ``core_clk``
      - registers in the tiles, both trees
      - 31,048
      - FF
-     - 408
+     - 403
      - 
-     - 461
-     - 436
+     - 473
+     - 437

@@ -1,6 +1,6 @@
-.. written by flow/integration/pins.py (make integration-figures) from run ``top-final-10``, ``build/te_top/final/final.odb`` (sha256 eeafed8f1c2d); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96)
+.. written by flow/integration/pins.py (make integration-figures) from run ``top-final-12``, ``build/te_top/final/final.odb`` (sha256 5506dd2c505b); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96)
 
-``te_top`` (526.608 x 427.680 um, 545 signal pins), run ``top-final-10``, ``build/te_top/final/final.odb`` (sha256 eeafed8f1c2d):
+``te_top`` (526.608 x 427.680 um, 545 signal pins), run ``top-final-12``, ``build/te_top/final/final.odb`` (sha256 5506dd2c505b):
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,6 @@
-.. written by flow/integration/power.py (make integration-figures) from run ``top-final-10``, ``build/te_top/final/final.odb`` (sha256 eeafed8f1c2d), sign-off report ``build/signoff/te_top``; run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96), sign-off report ``build/signoff/te_tile``
+.. written by flow/integration/power.py (make integration-figures) from run ``top-final-12``, ``build/te_top/final/final.odb`` (sha256 5506dd2c505b), sign-off report ``build/signoff/te_top``; run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96), sign-off report ``build/signoff/te_tile``
 
-From run ``top-final-10``, ``build/te_top/final/final.odb`` (sha256 eeafed8f1c2d), sign-off report ``build/signoff/te_top``; run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96), sign-off report ``build/signoff/te_tile``:
+From run ``top-final-12``, ``build/te_top/final/final.odb`` (sha256 5506dd2c505b), sign-off report ``build/signoff/te_top``; run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96), sign-off report ``build/signoff/te_tile``:
 
 .. list-table::
    :header-rows: 1
@@ -32,11 +32,11 @@ From run ``top-final-10``, ``build/te_top/final/final.odb`` (sha256 eeafed8f1c2d
      - Both levels
    * - ``VDD``
      - 0.21% (1.46 mV), limit 0.5%
-     - 2.21% (15.50 mV), limit 2.5%
-     - 2.42% (16.9 mV), limit 3%
+     - 1.92% (13.40 mV), limit 2.5%
+     - 2.13% (14.9 mV), limit 3%
    * - ``VSS``
      - 0.22% (1.53 mV), limit 0.5%
-     - 2.15% (15.10 mV), limit 2.5%
+     - 2.15% (15.00 mV), limit 2.5%
      - 2.37% (16.6 mV), limit 3%
 
-The drops are static, at a 0.7 V supply, from the sign-off runs of the databases named above (verdicts: ``te_tile`` PASS, ``te_top`` OPEN). The top's worst points are ``VDD`` at ``input24847 (61.776, 1.35)``; ``VSS`` at ``u_act_store/g_bank[0].u_bank/u_macro (21.86, 21.936)``. Each tile instance is counted at the top with the 7.219 mW of the tile's own run.
+The drops are static, at a 0.7 V supply, from the sign-off runs of the databases named above (verdicts: ``te_tile`` PASS, ``te_top`` PASS). The top's worst points are ``VDD`` at ``u_act_store/g_bank[2].u_bank/u_macro (80.18, 22.32)``; ``VSS`` at ``u_act_store/g_bank[0].u_bank/u_macro (21.86, 21.936)``. Each tile instance is counted at the top with the 7.219 mW of the tile's own run.

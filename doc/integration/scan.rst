@@ -1,6 +1,6 @@
-.. written by flow/integration/scan.py (make integration-figures) from run ``top-final-10``, ``build/te_top/final/final.odb`` (sha256 eeafed8f1c2d); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile view ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a)
+.. written by flow/integration/scan.py (make integration-figures) from run ``top-final-12``, ``build/te_top/final/final.odb`` (sha256 5506dd2c505b); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile view ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a)
 
-From run ``top-final-10``, ``build/te_top/final/final.odb`` (sha256 eeafed8f1c2d); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile view ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a):
+From run ``top-final-12``, ``build/te_top/final/final.odb`` (sha256 5506dd2c505b); run ``tile-final-4``, ``build/te_tile/final/final.odb`` (sha256 425b12338a96); tile view ``build/te_tile/views/te_tile_ss.lib`` (sha256 c53ec208339a):
 
 .. list-table::
    :header-rows: 1
@@ -60,14 +60,14 @@ The top's 20 chains hold 42,529 flops, and the longest, of 3,718 flops, shifts t
      - Share of 10 ns
    * - scan flops of ``te_top``, from the top's ``scan_en``
      - 11,481
-     - 59 to 3,074
-     - 2,506
-     - 25.1%
+     - 59 to 2,828
+     - 2,265
+     - 22.6%
    * - clock gates of ``te_top``, from the top's ``scan_en``
      - 11
-     - 692 to 2,700
-     - 2,239
-     - 22.4%
+     - 683 to 2,511
+     - 2,046
+     - 20.5%
    * - scan flops of ``te_tile``, from the tile's ``scan_en``
      - 3,881
      - 28 to 1,114
@@ -80,16 +80,16 @@ The top's 20 chains hold 42,529 flops, and the longest, of 3,718 flops, shifts t
      - 9.7%
    * - ``scan_en`` pins of the eight tiles, from the top's ``scan_en``
      - 8
-     - 804 to 2,778
+     - 775 to 2,550
      - 
      - 
    * - scan flops of the eight tiles, from the top's ``scan_en``
      - 31,048
-     - 832 to 3,891
-     - 3,321
-     - 33.2%
+     - 803 to 3,664
+     - 3,081
+     - 30.8%
    * - clock gates of the eight tiles, from the top's ``scan_en``
      - 152
-     - 835 to 3,816
-     - 3,315
-     - 33.2%
+     - 806 to 3,589
+     - 3,075
+     - 30.7%
