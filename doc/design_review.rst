@@ -265,10 +265,10 @@ here.
      - Both sign-off configurations take power over the steady window
        (``[power]`` ``from_ns`` and ``to_ns``). The tile's M6 straps stand
        every 2.7 um and the top's M8 straps every 10.8 um, with 1.9 um M8
-       and M9 straps. Open until both levels' runs on those grids pass
+       and M9 straps. The tile's run passes; open until the top's run passes
      - IR-drop checks of both levels' sign-off runs: 0.24% and 0.21% in the
-       tile at 14.82 mW (``tile-final-8``, power and IR-drop checks only);
-       the top is not yet measured
+       tile at 14.82 mW (``tile-final-8``, ``SIGNOFF PASS``); the top is
+       not yet measured
    * - J
      - The tile's timing views were written from a timer without
        parasitics, since the extraction's result reaches the timer only

@@ -250,7 +250,7 @@ specification gives (6 mW for a ``fakeram7_256x256``, 2 mW for a
 ``fakeram_256x64``). The chip's grid must hold its own drop to the bump
 sites, which is not part of these 3%. The tile draws 14.82 mW over the
 window and drops 0.24% on ``VDD`` and 0.21% on ``VSS`` (run
-``tile-final-8``). The top's drop at that rate has not been
+``tile-final-8``, signed off). The top's drop at that rate has not been
 measured on the current mesh, and the table below is that of run
 ``top-final-12``, whose mesh had 1.6 um straps and M8 straps every 21.6
 um.
@@ -265,8 +265,8 @@ The table below was measured on the final databases of runs
 
 .. include:: integration/power_corners.rst
 
-The tile's sign-off run, which simulates the netlist itself, gives 14.92 mW
-at TT over the same steady window (run ``tile-final-7``), against the 55.3
+The tile's sign-off run, which simulates the netlist itself, gives 14.82 mW
+at TT over the same steady window (run ``tile-final-8``), against the 55.3
 mW per tile of the table. The activity that OpenSTA propagates through the
 gather, the multipliers and the reduction is therefore several times too
 high, and the figures above are upper bounds.

@@ -767,7 +767,7 @@ power, and the drop that follows from it, from the steady window of the
 throughput workload, between the ``steady_from_ns`` and ``steady_to_ns``
 figures that its run prints, since that is the sustained rate at which the
 block must hold its drop. The tile draws 14.82 mW there (run
-``tile-final-8``), about twice its average over the whole run, and its
+``tile-final-8``, signed off), about twice its average over the whole run, and its
 grid drops 0.24% on ``VDD`` and 0.21% on ``VSS``. With M5 straps every 2.7
 um as well it dropped 0.15% and 0.13% (run ``tile-final-7``), but the
 doubled via stacks from M2 to M5 crowded the routing layers below and

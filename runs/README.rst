@@ -388,14 +388,16 @@ standard-cell area.
    * - ``tile-final-8``
      - 7c64411 (M6 straps every 2.7 um, M5 every 5.4 um, clock nets on M4
        to M6, hold repair in the ECO stage)
-     - final database, GDS and views; ``signoff run --only power,ir``:
-       14.82 mW, IR drop 0.24% / 0.21%; the other checks not run
-     - +58.3 in the ECO stage's timer
+     - final database, GDS and views; ``signoff run --record``: SIGNOFF
+       PASS, 14.82 mW over the steady window, IR drop 0.24% / 0.21%, port
+       skew 10.5 ps at SS; scan shift and layout figures pass
+     - +66.1 at SS (sign-off)
      - 0
-     - +3.3 before the ECO stage's repair, +10.0 after, in its timer
+     - +8.8 at FF, +28.5 at SS (sign-off); +3.3 before the ECO stage's
+       repair, +10.0 after, in its timer
      - 0 at the route stage
      - 0 router violations after the detailed route (6 rounds, 39 min);
-       ECO route 0 after 8 rounds
+       ECO route 0 after 8 rounds; sign-off routing, DRC and LVS pass
      - not measured
      - `tile-final-8.rst <tile-final-8.rst>`_
    * - ``top-final-13``

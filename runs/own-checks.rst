@@ -437,9 +437,28 @@ Runs on the final layouts
 -------------------------
 
 Every target has run with its defaults on the final databases and sign-off
-runs of both levels: the tile's at ``tile-final-4`` (scan shift, layout
-figures), the top's at ``top-final-3`` (scan shift, layout figures, flat
-timing). Flat timing fails on the top's timing misses; the others pass.
+runs of both levels. The latest runs:
 
-The reset and latency benches ran on the RTL of commit ``cc73505``. The
-8-lane build was not simulated.
+.. list-table::
+   :header-rows: 1
+
+   * - Targets
+     - Inputs
+     - Result
+   * - ``scan-shift-tile``, ``layout-figures-tile``
+     - the tile's final database of run ``tile-final-8``
+     - PASS: 2 chains of 1940 and 1941 flops, 2197 shift cycles (3 min);
+       SLVT 22.0%, utilization 61.3%, gather overflow 0 on M2 to M6
+   * - ``reset-x``, ``latency``
+     - the RTL of commit 79bad91, which the tile's and the top's RTL of
+       this commit equal
+     - PASS: no control output unknown at the five ``cfg_clk`` offsets;
+       5 and 7 edges
+   * - ``scan-shift-top``, ``layout-figures-top``, ``flat-timing``
+     - the top's final database and sign-off run of ``top-final-12`` (RTL
+       before 79bad91)
+     - PASS (``runs/top-final-12.rst``)
+
+The top on the RTL of 79bad91 has no final database yet, so its scan
+shift, layout figures and flat timing have not been run on it. The 8-lane
+build was not simulated.

@@ -6,18 +6,18 @@ te_tile,bench_products_per_cycle,128
 te_tile,bench_steady_from_ns,2112.7
 te_tile,bench_steady_to_ns,3511.4
 te_tile,bench_wait_cycles,0
-te_tile,cell_area_um2,4205.43
+te_tile,cell_area_um2,4250.65
 te_tile,core_area_um2,6982.65
 te_tile,die_area_um2,7185.02
 te_tile,excepted_endpoints,0
 te_tile,exceptions,2
-te_tile,hold_slack_ns,0.003945
+te_tile,hold_slack_ns,0.008765
 te_tile,period_ns,0.8928
-te_tile,power_mw,7.21946
-te_tile,setup_slack_ns,0.032859
+te_tile,power_mw,14.8185
+te_tile,setup_slack_ns,0.066073
 te_tile,synth_cells,28336
 te_tile,timed_endpoints,15634
-te_tile,wire_length_um,187392
+te_tile,wire_length_um,188753
 te_top,bench_busy_cycles,1847
 te_top,bench_cycles,18444
 te_top,bench_mac_lanes,16

@@ -77,11 +77,73 @@ Power and drop
 The drop is within the tile's 0.5%, close to the 0.25% to 0.3% that
 scaling had given.
 
+Sign-off
+--------
+
+``signoff run signoff/te_tile.toml -j 8 --record`` (signoff 1.6d, 17
+minutes) on the final database, with the two pending rows of run
+``tile-final-7`` taken out of ``signoff/pending`` first (a first start with
+them in failed only on ``nothing fails under the pending row``)::
+
+    SIGNOFF PASS te_tile: 27 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``tile-final-7``
+     - This run
+   * - Setup, func, SS
+     - met
+     - +66.1 ps (``c0_zero[54]`` to ``u_decode/position[95]``); +214.8 ps
+       at TT, +287.9 ps at FF
+   * - Hold, func and shift
+     - -34.6 ps at FF (218 endpoints), -24.8 at TT, -13.6 at SS
+     - +28.5 ps at SS, +15.5 at TT, +8.8 at FF (``spine_data[259]`` to
+       ``u_window/g_half[0].chunk_q[259]``)
+   * - ``core_clk`` port skew (limit 44.6 ps)
+     - 57.8 ps at SS, 67 of 1,296 port registers over
+     - 10.5 ps at SS, 8.0 at TT, 6.8 at FF, none over
+   * - Clock-pin slew at TT (limit 60 ps)
+     - n/a
+     - 20.3 ps
+   * - Slew (limit 320 ps) / capacitance
+     - n/a
+     - worst 307.2 ps at SS, 245.0 at FF / worst 16.2 of 23.0 fF
+   * - Routing, LVS
+     - n/a
+     - 0 rule violations, shorts or opens; LVS passes
+   * - DRC
+     - n/a
+     - passes on the 36 of 81 windows drawn
+   * - Power, IR drop (steady window)
+     - 14.92 mW; 0.15% / 0.13%
+     - 14.82 mW; 0.24% (``VDD``, 1.65 mV) / 0.21% (``VSS``, 1.46 mV)
+   * - Gate simulation, mutants, coverage
+     - n/a
+     - 11 runs from four start states on both netlists; mutants 100% and
+       100% (95% of the control mutants by the tile's own bench alone);
+       lines and branches 100%
+
+The run wrote its 19 figures to ``runs/signoff.csv``.
+
+Own checks on the final database
+--------------------------------
+
+``make scan-shift-tile layout-figures-tile`` (3 minutes)::
+
+    CHECK scan_shift te_tile PASS: 2 chains of 1940 to 1941 flops (3881 in
+    all), inversions even, odd, 2197 shift cycles
+    CHECK layout_figures te_tile PASS: SLVT 22.0%, utilization 61.3%,
+    gather overflow 0 on M2 to M6, pins on their edges
+
+``make reset-x latency`` on the RTL of this commit passed too (no control
+output unknown after both resets at the five ``cfg_clk`` offsets; bank read
+to every window 5 edges, coded word to accumulator 7 edges).
+
 Not run
 -------
 
-The other checks of the tile's sign-off run (timing, port skew, DRC, LVS
-and the rest), its own checks (scan shift, layout figures), and the top's
-stages on this tile's views. The top's placement of run ``top-final-13``
-was made on the abstract of ``tile-final-7``, whose LEF differs from this
-run's, so the top's floorplan and later stages are built again.
+The top's stages on this tile's views, and the flat timing of both levels,
+which needs the top's final database.
