@@ -411,6 +411,18 @@ standard-cell area.
      - not run
      - 93,620 design area at placement
      - none
+   * - ``top-final-14``
+     - 79bad91 (RTL), 7c64411 (mesh), tile views of ``tile-final-8``;
+       repair stage of this run's second start (hold repair keeps setup)
+     - route stage; first start: hold repair put a delay cell on
+       ``res_out_ready`` (setup -69.7 ps); detailed route started
+     - -82.3 at the route stage (one endpoint; next -2.7)
+     - -86.4
+     - -2.8 at the route stage
+     - 1,036 (pair 0's strips and coded buffers)
+     - not run
+     - 94,272 design area at the route stage
+     - `top-final-14.rst <top-final-14.rst>`_
    * - ``function-1``
      - 7b702c7
      - bench, coverage, mutants

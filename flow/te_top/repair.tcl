@@ -71,9 +71,15 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -repair_tns 100
 # Hold is repaired here rather than on the routed database, where each
 # buffer costs a reroute around it. The kit's delay cells are freed for it
-# alone, as in the ECO stage.
+# alone, as in the ECO stage. Setup slack is not given up for hold here:
+# allowed to (run top-final-14), the repair put an HB4 delay cell (105 ps
+# at SS) on the res_out_ready port's net to mend the 5 ps hold margin of
+# the drain's res_out_valid and result_stall, and the port's paths to the
+# 128 res_out_data registers went from +18.2 ps to -70.6 ps, which no later
+# stage takes back. Hold left over here is repaired on the extracted route
+# in the ECO stages.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 5 -allow_setup_violations -repair_tns 100
+repair_timing -hold -hold_margin 5 -repair_tns 100
 set_dont_use $dont_use
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
