@@ -4,7 +4,7 @@ Maesteg-TE design review
 The plan was reviewed against the requirements before design work began,
 with each finding shown by a failing case worked by hand. The findings
 R1 to R11 came from that review. Cases A to E came from reading the corrected
-plan against its own rules. Items F to P came from the top's layout runs and
+plan against its own rules. Items F to R came from the top's layout runs and
 the hand-off views. The specification and the interface manual
 contain all fixes below.
 
@@ -438,3 +438,20 @@ here.
      - The ECO stages' timer on the third stage's extracted route: hold
        +7.4 ps, setup +10.2 ps. The sign-off run of ``top-final-12``:
        hold +14.4 ps at SS, +12.2 ps at TT, +7.4 ps at FF in both modes
+   * - R
+     - The top's repair stage repaired hold on global-route parasitics
+       with setup slack allowed to go. On the build of run
+       ``top-final-14`` it put an ``HB4xp67`` delay cell (105 ps at SS)
+       on the ``res_out_ready`` port's net, for the 5 ps hold margin of
+       the drain's ``res_out_valid``, whose clock pin is 79 ps later than
+       the input delay's reference at FF; the port's paths to the 128
+       ``res_out_data`` registers went from +18.2 ps to -70.6 ps, and no
+       later stage takes a delay cell out
+     - Serious
+     - The repair stage's hold repair keeps setup slack (commit c22572f);
+       hold left over there is repaired on the extracted route by the ECO
+       stages
+     - The route stage of ``top-final-14``'s second start:
+       ``res_out_ready`` paths +22.5 ps, setup -82.3 ps on one other
+       endpoint (TNS -86.4 ps, against -2,299.8), hold -2.8 ps. The ECO
+       stages and the sign-off run of that build have not been run
