@@ -415,7 +415,8 @@ standard-cell area.
      - 79bad91 (RTL), 7c64411 (mesh), tile views of ``tile-final-8``;
        repair stage of this run's second start (hold repair keeps setup)
      - route stage; first start: hold repair put a delay cell on
-       ``res_out_ready`` (setup -69.7 ps); detailed route started
+       ``res_out_ready`` (setup -69.7 ps); detailed route stopped after
+       round 7 with 1,301 violations (72 left by ``top-final-12``'s)
      - -82.3 at the route stage (one endpoint; next -2.7)
      - -86.4
      - -2.8 at the route stage

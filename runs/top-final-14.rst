@@ -132,3 +132,43 @@ through pair 0's rows), with about a fifth more entries. The detailed
 route was started on this route, since the routes of ``top-final-12``
 converged on the same class and the only setup miss beyond 3 ps is the one
 endpoint above.
+
+Detailed route
+--------------
+
+``make top-detail`` (``detailed_route -droute_end_iter 16``, 14 threads),
+started at 22:49 UTC and stopped by hand at 00:30 UTC, after round 7, at
+the end of the working session, so no detailed-route database was
+written. Violations after each round, from the stage's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rounds
+     - ``top-final-12``
+     - This run
+   * - 0, 1, 2
+     - 19,805, 5,097, 4,708
+     - 22,173, 7,714, 7,063
+   * - 3, 4, 5
+     - 356, 109, 84
+     - 2,721, 1,962, 1,469
+   * - 6, 7
+     - (72 after the last round)
+     - 1,377, 1,301
+
+At rounds 3 to 5 this route keeps 8 to 17 times the violations of
+``top-final-12``'s. The router writes its marker report
+only at the end of the stage, so where they lie has not been read. The
+route stage's overflow is a fifth higher in pair 0's strips, which does
+not by itself account for that. The other changes since
+``top-final-12`` are the RTL mends, the M8 and M9 mesh (above the top's
+signal layers, M2 to M7, but joined to M7 by vias) and the tile's new
+abstract; none has been examined as a cause yet.
+
+Not run
+-------
+
+The detailed route to its end, the three ECO stages, fill, GDS, the
+sign-off run, the top's own checks and its views. The next run restarts
+from the route stage's database (``build/te_top/route.odb``).
