@@ -191,7 +191,6 @@ top-detail: $(TOP)/detail.odb
 top-eco: $(TOP)/eco.odb
 top-eco2: $(TOP)/eco2.odb
 top-eco3: $(TOP)/eco3.odb
-top-eco4: $(TOP)/eco4.odb
 top-final: $(TOP)/final/final.gds
 top-views: $(TOP_VIEWS)
 
@@ -291,18 +290,6 @@ $(TOP)/eco3.odb: $(TOP)/eco3.stamp
 	$(OPENROAD) flow/te_top/eco3_extract.tcl 2>&1 | tee $(TOP)/logs/eco3_extract.log
 	$(OPENROAD) flow/te_top/eco3.tcl 2>&1 | tee $(TOP)/logs/eco3.log
 
-# a fourth round on the third's extracted route: the long-wire repeaters
-# that legalisation pushed into the fetch strips are taken out, so that
-# their nets run straight over the coded buffers, and the third round's
-# router markers are routed again, every other wire kept
-$(TOP)/eco4.stamp: $(TOP)/eco3.odb $(TILE_VIEWS) FORCE
-	$(call stamp,$(TOP)/eco3.odb $(TOP)/reports/eco3_drc.rpt $(TILE_VIEWS) flow/te_top/eco4_extract.tcl flow/te_top/eco4.tcl $(ROUTE_SCRIPTS) $(KIT) $(TOP_FLOW))
-
-$(TOP)/eco4.odb: THREADS := $(TOP_ROUTE_THREADS)
-$(TOP)/eco4.odb: $(TOP)/eco4.stamp
-	$(OPENROAD) flow/te_top/eco4_extract.tcl 2>&1 | tee $(TOP)/logs/eco4_extract.log
-	$(OPENROAD) flow/te_top/eco4.tcl 2>&1 | tee $(TOP)/logs/eco4.log
-
 # The ECO stages run between the detailed route and fill: TOP_ECO=3 (the
 # default) all three, TOP_ECO=2 the first two, TOP_ECO=1 the first, TOP_ECO=0 none. On the routed
 # database of run top-final-5 the first stage's incremental route stopped
@@ -321,13 +308,10 @@ $(TOP)/eco4.odb: $(TOP)/eco4.stamp
 # The second and third stages redraw the guides that their incremental
 # global route laid over a tile that a net does not connect
 # (eco_tile_guides.tcl, run top-final-12).
-# The fourth stage (TOP_ECO=4) takes the repair's repeaters out of
-# the fetch strips and puts repeaters on the tiles' scan inputs. On the
-# third stage's route it builds no database yet: an incremental global
-# route detoured the joined nets, and with guides drawn by hand the
-# detailed route diverged in its first round (run top-final-11).
+# A fourth stage ran at commits 2c94ba6 and a9872bf (run top-final-11) and
+# built no database; its scripts are in flow/te_top/retired.
 TOP_ECO ?= 3
-TOP_FINAL_INPUT := $(if $(filter 4,$(TOP_ECO)),$(TOP)/eco4.odb,$(if $(filter 3,$(TOP_ECO)),$(TOP)/eco3.odb,$(if $(filter 2,$(TOP_ECO)),$(TOP)/eco2.odb,$(if $(filter 1,$(TOP_ECO)),$(TOP)/eco.odb,$(TOP)/detail.odb))))
+TOP_FINAL_INPUT := $(if $(filter 3,$(TOP_ECO)),$(TOP)/eco3.odb,$(if $(filter 2,$(TOP_ECO)),$(TOP)/eco2.odb,$(if $(filter 1,$(TOP_ECO)),$(TOP)/eco.odb,$(TOP)/detail.odb)))
 
 # the ECO stages' own timer on a stage's routed database, extracted again:
 # make top-eco-check ECO_STAGE=eco3 (setup, hold, slew and capacitance)

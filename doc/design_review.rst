@@ -399,7 +399,7 @@ here.
        halo (run ``top-final-11``, read on the route of ``top-final-9``)
      - Serious
      - Taking them out on the routed database failed: the fourth ECO
-       stage (``flow/te_top/eco4.tcl``) joins 240 such nets (5 stay for
+       stage (``flow/te_top/retired/eco4.tcl``, commits 2c94ba6 and a9872bf) joins 240 such nets (5 stay for
        hold). The incremental global route, whose model has the vertical
        layers over pair 0 full, gave 89 changed nets detours of over 100
        um (worst slew 1,331 ps on its parasitics), so the stage's check
