@@ -12,6 +12,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 # violations after round 8 in 2 hours 9 minutes at twelve threads, four
 # fifths of them where the global route overflowed, and then lost about 100
 # a round at up to half an hour each.
-detailed_route -droute_end_iter 16 -output_drc build/te_top/reports/route_drc.rpt -verbose 1
+# The marker report is written after every round as well, so that a route
+# that converges slowly can be read while it runs.
+detailed_route -droute_end_iter 16 -output_drc build/te_top/reports/route_drc.rpt \
+  -drc_report_iter_step 1 -verbose 1
 
 write_db build/te_top/detail.odb

@@ -151,22 +151,85 @@ foreach inst [$block getInsts] {
 # The placer draws the sequencer, the configuration registers and parts of
 # the spine root up the vertical leg towards the configuration port, and
 # their wires to the hub then run down over tile 1, where only M7 is free.
-# Every such cell above the hub strip is moved straight down into the hub.
+# Every such cell above the hub strip is moved down into the hub, and so is
+# a cell of the top's own glue logic whose nets meet only hub units (in run
+# top-final-14 the OR of start_request and running stood between tiles 1
+# and 3 and its net ran 108 um over tile 1). Put on one row at the hub's
+# upper edge (run top-final-14), the 2,679 cells were legalised into a
+# block of x 160 to 185 um, y 118 to 140 um around the sequencer and the
+# configuration registers, where the detailed route left 2,148 of its 2,721
+# violations after round 3 while the hub below it stood almost empty. So the
+# cells are spread by rank over a band of the hub 30 um deep below its upper
+# edge, and over the span of their own places (the 5th to 95th percentile,
+# 5 um more on each side), in the placer's order on both axes: the higher a
+# cell stood, the nearer the edge it goes.
 set strip [expr {round(($hub_strip - $macro_halo) * $dbu)}]
 set hub_top [expr {[$tile_box(0) yMin] - $strip - $halo}]
 set hub_right [$tile_box(6) xMin]
+set hub_band [expr {round(30.0 * $dbu)}]
 set hub_units {u_sequencer/ u_spine/u_root/ u_drain/ u_ingress/ u_act_store/ u_offset_table/ u_reset/ u_cfg/}
-set pulled 0
+proc hub_glue {inst hub_units} {
+  if {[string first / [$inst getName]] >= 0} {
+    return 0
+  }
+  set others 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      if {![held_by [string map {\\ ""} [[$other getInst] getName]] $hub_units]} {
+        return 0
+      }
+      incr others
+    }
+  }
+  return [expr {$others > 0}]
+}
+set pulled {}
+set glue 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   set plain [string map {\\ ""} [$inst getName]]
-  if {![held_by $plain $hub_units] || [held_by $plain {u_cfg/u_port/ u_cfg/u_link_}]} continue
+  if {[held_by $plain $hub_units]} {
+    if {[held_by $plain {u_cfg/u_port/ u_cfg/u_link_}]} continue
+  } elseif {[hub_glue $inst $hub_units]} {
+    incr glue
+  } else {
+    continue
+  }
   lassign [$inst getLocation] x y
   if {$x < $hub_right && $y >= [$tile_box(0) yMin] - $halo} {
-    $inst setLocation $x [expr {$hub_top - [[$inst getMaster] getHeight]}]
-    incr pulled
+    lappend pulled [list $y $inst]
   }
 }
+set count [llength $pulled]
+set xs [lsort -integer [lmap member $pulled { lindex [[lindex $member 1] getLocation] 0 }]]
+set x_lo [expr {[lindex $xs [expr {$count / 20}]] - round(5.0 * $dbu)}]
+set x_hi [expr {[lindex $xs [expr {$count - 1 - $count / 20}]] + round(5.0 * $dbu)}]
+set rank 0
+foreach member [lsort -integer -index 0 $pulled] {
+  set inst [lindex $member 1]
+  dict set y_depth $inst [expr {int(double($count - 1 - $rank) / max($count, 1) * $hub_band)}]
+  incr rank
+}
+set rank 0
+foreach member [lsort -command {apply {{a b} {
+    expr {[lindex [[lindex $a 1] getLocation] 0] - [lindex [[lindex $b 1] getLocation] 0]}}}} $pulled] {
+  set inst [lindex $member 1]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {min($x_lo + int(double($rank) / max($count, 1) * ($x_hi - $x_lo)), $hub_right - $width)}]
+  $inst setLocation $x [expr {$hub_top - [[$inst getMaster] getHeight] - [dict get $y_depth $inst]}]
+  incr rank
+}
+puts [format "place: hub cells spread over x %.1f to %.1f um, y %.1f to %.1f um" \
+  [expr {double($x_lo) / $dbu}] [expr {double($x_hi) / $dbu}] \
+  [expr {double($hub_top - $hub_band) / $dbu}] [expr {double($hub_top) / $dbu}]]
+set pulled $count
+puts "place: $glue cells of the top's glue logic meet only hub units"
 puts "place: $pulled cells of the hub units moved down from the vertical leg"
 
 set boxes {}
