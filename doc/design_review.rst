@@ -4,7 +4,7 @@ Maesteg-TE design review
 The plan was reviewed against the requirements before design work began,
 with each finding shown by a failing case worked by hand. The findings
 R1 to R11 came from that review. Cases A to E came from reading the corrected
-plan against its own rules. Items F to R came from the top's layout runs and
+plan against its own rules. Items F to S came from the top's layout runs and
 the hand-off views. The specification and the interface manual
 contain all fixes below.
 
@@ -267,8 +267,10 @@ here.
        every 2.7 um and the top's M8 straps every 10.8 um, with 1.9 um M8
        and M9 straps. The tile's run passes; open until the top's run passes
      - IR-drop checks of both levels' sign-off runs: 0.24% and 0.21% in the
-       tile at 14.82 mW (``tile-final-8``, ``SIGNOFF PASS``); the top is
-       not yet measured
+       tile at 14.82 mW (``tile-final-8``, ``SIGNOFF PASS``). The top's
+       sign-off run on the current mesh has not been made; an early read
+       of the same checks on the detailed-route database of
+       ``top-final-15`` gave 1.11% and 1.52% at 261.2 mW
    * - J
      - The tile's timing views were written from a timer without
        parasitics, since the extraction's result reaches the timer only
@@ -455,3 +457,28 @@ here.
        ``res_out_ready`` paths +22.5 ps, setup -82.3 ps on one other
        endpoint (TNS -86.4 ps, against -2,299.8), hold -2.8 ps. The ECO
        stages and the sign-off run of that build have not been run
+   * - S
+     - The top's placement stage moved every hub cell that the placer had
+       drawn up the vertical leg onto one row at the hub's upper edge,
+       straight below where it stood. On the build of run
+       ``top-final-14`` those were 2,679 cells, most of the sequencer and
+       the configuration registers, and legalised they formed a block of
+       x 160 to 185 um, y 118 to 140 um at up to 0.63 of the area, with
+       the hub below nearly empty. The global route showed no overflow
+       there, but the detailed route kept 2,148 of its 2,721 violations
+       in that block after round 3 and needed 16 rounds and 2 h 48 min to
+       come down to 121. The top's OR of ``start_request`` and
+       ``running``, a cell of no unit, stood between tiles 1 and 3 and
+       drove a net 108 um over tile 1
+     - Moderate
+     - The placement stage spreads those cells by rank over a band of the
+       hub 30 um deep below its upper edge and over their own span in x,
+       in the placer's order, and moves the top's glue cells whose nets
+       meet only hub units with them (commit 95fb3a3)
+     - Run ``top-final-15``: the fullest 10 um bin of the hub at 0.32, the
+       OR among the 2,680 cells moved; route stage setup -8.0 ps on one
+       endpoint (-82.3 ps before), 988 overflow (1,032); its detailed
+       route left 11 markers in the hub after round 3 (2,148 before) and
+       none at its end, 83 in all after 1 h 34 min (121 after 2 h 48 min
+       before). The ECO stages and the sign-off run of that build have not
+       been run

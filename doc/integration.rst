@@ -250,10 +250,13 @@ specification gives (6 mW for a ``fakeram7_256x256``, 2 mW for a
 ``fakeram_256x64``). The chip's grid must hold its own drop to the bump
 sites, which is not part of these 3%. The tile draws 14.82 mW over the
 window and drops 0.24% on ``VDD`` and 0.21% on ``VSS`` (run
-``tile-final-8``, signed off). The top's drop at that rate has not been
-measured on the current mesh, and the table below is that of run
-``top-final-12``, whose mesh had 1.6 um straps and M8 straps every 21.6
-um.
+``tile-final-8``, signed off). The top has not been signed off at that
+rate on the current mesh. An early read of the sign-off command's power
+and drop checks on the detailed-route database of run ``top-final-15``
+(the current mesh, before the ECO stages and fill) gave 261.2 mW over the
+window and a drop of 1.11% on ``VDD`` and 1.52% on ``VSS``. The table
+below is that of run ``top-final-12``, whose mesh had 1.6 um straps and M8
+straps every 21.6 um.
 
 .. include:: integration/power.rst
 

@@ -414,16 +414,34 @@ standard-cell area.
    * - ``top-final-14``
      - 79bad91 (RTL), 7c64411 (mesh), tile views of ``tile-final-8``;
        repair stage of this run's second start (hold repair keeps setup)
-     - route stage; first start: hold repair put a delay cell on
-       ``res_out_ready`` (setup -69.7 ps); detailed route stopped after
-       round 7 with 1,301 violations (72 left by ``top-final-12``'s)
+     - detailed route; first start: hold repair put a delay cell on
+       ``res_out_ready`` (setup -69.7 ps); detailed route 121 violations
+       after round 16 (2 h 48 min), the hub's crowded sequencer and
+       configuration registers the cause of most (2,148 of 2,721 after
+       round 3); early power and drop read on it (scratch configuration):
+       260.9 mW, 1.14% / 1.52%
      - -82.3 at the route stage (one endpoint; next -2.7)
      - -86.4
      - -2.8 at the route stage
      - 1,036 (pair 0's strips and coded buffers)
-     - not run
+     - 121 router violations after the detailed route; ECO stages not run
      - 94,272 design area at the route stage
      - `top-final-14.rst <top-final-14.rst>`_
+   * - ``top-final-15``
+     - 95fb3a3 (placement stage: hub cells spread over a band of the hub),
+       global placement of ``top-final-14``, every later stage built again
+     - detailed route: 83 violations after 1 h 34 min (61 at tile 6's pin
+       edge, 22 of one net over tile 1); ECO stages not run; early power
+       and drop read on it (scratch configuration): 261.2 mW, 1.11% /
+       1.52%
+     - -8.0 at the route stage (one endpoint; next +3.6); -83.1 extracted
+       after the detailed route
+     - -321.9 extracted after the detailed route
+     - -32.1 at the route stage; -33.5 extracted after the detailed route
+     - 988 (pair 0's strips and coded buffers)
+     - 83 router violations after the detailed route
+     - 94,256 design area at the route stage
+     - `top-final-15.rst <top-final-15.rst>`_
    * - ``function-1``
      - 7b702c7
      - bench, coverage, mutants

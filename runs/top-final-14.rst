@@ -136,10 +136,13 @@ endpoint above.
 Detailed route
 --------------
 
-``make top-detail`` (``detailed_route -droute_end_iter 16``, 14 threads),
-started at 22:49 UTC and stopped by hand at 00:30 UTC, after round 7, at
-the end of the working session, so no detailed-route database was
-written. Violations after each round, from the stage's log:
+``make top-detail`` (``detailed_route -droute_end_iter 16``, 14 threads).
+The first start, at 22:49 UTC, was stopped by hand after round 7 at the
+end of a working session. The second start, from the same route stage's
+database with the marker report written after every round
+(``-drc_report_iter_step 1``), ran to its end: rounds 0 to 16 in 2 h 48
+min from 01:43 UTC. Its rounds 0 to 7 repeated the first start's counts.
+Violations after each round, from the stage's log:
 
 .. list-table::
    :header-rows: 1
@@ -153,22 +156,115 @@ written. Violations after each round, from the stage's log:
    * - 3, 4, 5
      - 356, 109, 84
      - 2,721, 1,962, 1,469
-   * - 6, 7
+   * - 6 to 10
      - (72 after the last round)
-     - 1,377, 1,301
+     - 1,377, 1,301, 1,102, 952, 465
+   * - 11 to 16
+     -
+     - 430, 413, 329, 189, 147, 121
 
-At rounds 3 to 5 this route keeps 8 to 17 times the violations of
-``top-final-12``'s. The router writes its marker report
-only at the end of the stage, so where they lie has not been read. The
-route stage's overflow is a fifth higher in pair 0's strips, which does
-not by itself account for that. The other changes since
-``top-final-12`` are the RTL mends, the M8 and M9 mesh (above the top's
-signal layers, M2 to M7, but joined to M7 by vias) and the tile's new
-abstract; none has been examined as a cause yet.
+Markers by place, from the reports of rounds 1, 3 and 13 and the final
+report (hub: below pair 0, x under 263 um; pair 3's row: right of the
+hub, y under 87 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Round 1
+     - Round 3
+     - Round 13
+     - Final
+   * - Hub
+     - 3,887
+     - 2,148
+     - 234
+     - 26
+   * - Pair 0's strips
+     - 1,421
+     - 385
+     - 2
+     - 2
+   * - Pairs 1 and 2's strips
+     - 1,039
+     - 70
+     - 0
+     - 0
+   * - Pair 0's tiles (guides over them)
+     - 66
+     - 43
+     - 32
+     - 32
+   * - Pair 3's row
+     - 911
+     - 72
+     - 61
+     - 61
+   * - Elsewhere
+     - 390
+     - 3
+     - 0
+     - 0
+
+The hub's markers lay in a block of x 160 to 185 um and y 118 to 140 um,
+on the nets of the sequencer (``u_sequencer``), the configuration
+registers (``u_cfg``) and the ingress (``u_ingress``), mostly M2 to M4
+end-of-line and spacing rules and shorts. The placement stage had moved
+the 2,679 hub cells that the placer drew up the vertical leg onto one row
+at the hub's upper edge, straight below where they stood, and legalised
+them there: in the placement database, 10 um bins of that block held
+cells over 0.49 to 0.63 of their area, and those of the hub below it (y 90
+to 120 um, x 90 to 240 um) under 0.2. The global route showed no
+overflow in the hub, so the crowding was in pin access and local wiring.
+The final report's 61 markers of pair 3's row are spacing rules between
+signal wires and the VDD straps at tile 6's pin edge (x 349 um), the
+class that the first ECO stage mends (``flow/te_top/eco_stripe_ends.tcl``);
+the 32 over pair 0's tiles are shorts of nets whose guides cross a tile,
+which the second and third ECO stages redraw
+(``flow/te_top/eco_tile_guides.tcl``).
+
+The next run, ``top-final-15``, changes the placement stage so that those
+cells are spread over a band of the hub (commit 95fb3a3). This run's
+detailed-route database was kept outside the build folder and is not
+used further.
+
+Power and drop on the detailed route
+------------------------------------
+
+The sign-off command's power and drop checks were run on a copy of this
+run's detailed-route database, to read the mesh at the steady rate before
+the top's sign-off run: ``signoff run --only power,ir -j 1`` on a scratch
+configuration under the build folder, equal to ``signoff/te_top.toml`` but
+for its database path (not committed). The copy had ``global_connect``
+applied, since the repair stage's cells get their supply pins joined only
+in the final stage; on the uncopied database the drop check stopped on
+1,076 cells with no supply net. Both checks passed (SIGNOFF PARTIAL, the
+rest not run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top-final-12``'s sign-off run (whole run, tiles at 7.219 mW, the
+       earlier mesh)
+     - This read (steady window, tiles at 14.82 mW, the current mesh)
+   * - Power
+     - 197.7 mW
+     - 260.9 mW (238.4 mW of it in the tiles and SRAMs)
+   * - Drop, VDD
+     - 1.916%
+     - 1.136% (7.95 mV, in pair 0's left strip)
+   * - Drop, VSS
+     - 2.149%
+     - 1.52% (10.6 mV, at activation bank 0)
+
+Activity from 2,112.7 to 3,511.4 ns of the throughput workload. The
+databases of the ECO stages and the final stage add cells and fill but do
+not change the mesh; the sign-off run on the final database gives the
+figures that count.
 
 Not run
 -------
 
-The detailed route to its end, the three ECO stages, fill, GDS, the
-sign-off run, the top's own checks and its views. The next run restarts
-from the route stage's database (``build/te_top/route.odb``).
+The three ECO stages, fill, GDS, the sign-off run, the top's own checks
+and its views.
