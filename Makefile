@@ -307,7 +307,9 @@ $(TOP)/eco3.odb: $(TOP)/eco3.stamp
 # the second's 9 (run top-final-9). Release 1.0 was cut at TOP_ECO=2.
 # The second and third stages redraw the guides that their incremental
 # global route laid over a tile that a net does not connect
-# (eco_tile_guides.tcl, run top-final-12).
+# (eco_tile_guides.tcl, run top-final-12), and the third redraws over their
+# own pins the guides of nets that an earlier stage's incremental global
+# route sent round a tile (run top-final-15).
 # A fourth stage ran at commits 2c94ba6 and a9872bf (run top-final-11) and
 # built no database; its scripts are in flow/te_top/retired.
 TOP_ECO ?= 3

@@ -1,7 +1,8 @@
 # third ECO round on the routed top: a repeater on each net whose routed
 # length breaks the slew limit, the hold misses that the second ECO
-# stage's route left repaired with delay cells, and the nets of the second
-# ECO stage's router markers routed again, with every other wire kept
+# stage's route left repaired with delay cells, the nets of the second
+# ECO stage's router markers and the nets that an earlier stage's global
+# route sent round a tile routed again, with every other wire kept
 #
 # The second ECO stage routes every net again from the guides. Its sign-off
 # run (top-final-8) passed setup, hold and capacitance at every corner and
@@ -23,6 +24,9 @@
 # the second ECO stage's router markers name. The incremental routes of
 # runs top-final-5 and top-final-7 took up the wires of 552 and 1,429 nets
 # and did not converge; this one takes up tens.
+#
+# Nets whose guides the earlier stages' incremental global routes sent
+# round a tile are routed again over the box of their own pins (below).
 source flow/te_top/settings.tcl
 source flow/scripts/reports.tcl
 source flow/scripts/corners.tcl
@@ -54,6 +58,70 @@ proc eco_summary {stage} {
 }
 eco_summary before
 report_check_types -max_slew -max_capacitance -violators -max_count 60 -no_line_splits
+
+# Guides far beyond a net's pins
+# The incremental global route of an ECO stage sees the capacity that the
+# kept routes use, and where pair 0's channel between tiles 0 and 1 is full
+# it sends a changed net round a tile. On run top-final-15 the route
+# stage's global route took no net's guides more than 41 um beyond the box
+# of its pins; the first ECO stage's incremental route took 51 nets 89 to
+# 96 um beyond theirs, round tile 0 or tile 1 (ECO2's timer then read
+# setup -177.0 ps and slews up to 1,361 ps on them), and the second
+# stage's left 16 such nets. Such a net is not given a repeater here, its
+# wires are taken up, and after this stage's global route every net whose
+# guides reach more than 60 um beyond its pins gets new guides over the
+# box of its pins grown by one gcell, M1 to M7, as for a guide over a tile
+# (eco_tile_guides.tcl). Nets with a port or a clock are left as they are
+# and named.
+set detour_limit [expr {60 * $dbu}]
+proc eco3_pin_box {net} {
+  set x0 1e15
+  set y0 1e15
+  set x1 -1e15
+  set y1 -1e15
+  set pins 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x0 [expr {min($x0, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set x1 [expr {max($x1, $x)}]
+    set y1 [expr {max($y1, $y)}]
+    incr pins
+  }
+  if {$pins < 2} {
+    return {}
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+# nets whose guides reach more than $limit beyond the box of their pins,
+# as a dict of name to distance in DBU
+proc eco3_detours {block limit} {
+  set found [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} continue
+    set pins [eco3_pin_box $net]
+    if {$pins eq {}} continue
+    lassign $pins x0 y0 x1 y1
+    set reach 0
+    foreach guide $guides {
+      set box [$guide getBox]
+      set reach [expr {max($reach, $x0 - [$box xMin], [$box xMax] - $x1, $y0 - [$box yMin], [$box yMax] - $y1)}]
+    }
+    if {$reach > $limit} {
+      dict set found [$net getName] $reach
+    }
+  }
+  return $found
+}
+set detoured [eco3_detours $block $detour_limit]
+puts "eco3: [dict size $detoured] nets with guides more than [expr {$detour_limit / $dbu}] um beyond their pins"
 
 # Nets over the threshold at SS. On the route of top-final-8 this stage's
 # extraction gave the sign-off run's slews within 0.1 ps (326.3 ps at
@@ -109,6 +177,8 @@ foreach net [$block getNets] {
     }
   }
   if {$driver eq "" || $worst <= $slew_threshold} continue
+  # a net sent round a tile is routed again over its own pins instead
+  if {[dict exists $detoured [$net getName]]} continue
   if {[[[$driver getInst] getMaster] isBlock]} continue
   lappend candidates [list $net $driver $worst]
 }
@@ -274,6 +344,8 @@ foreach inst $repeaters {
     }
   }
 }
+# the nets sent round a tile (above)
+lappend touched {*}[dict keys $detoured]
 set markers 0
 set report [open build/te_top/reports/eco2_drc.rpt]
 while {[gets $report line] >= 0} {
@@ -338,6 +410,55 @@ puts "eco3: wires of $taken nets taken up ([llength [lsort -unique $touched]] na
 global_route -end_incremental
 # guides that the global route laid over a tile (eco_tile_guides.tcl)
 source flow/te_top/eco_tile_guides.tcl
+# Guides far beyond a net's pins, after this stage's global route (above)
+set redrawn 0
+dict for {name reach} [eco3_detours $block $detour_limit] {
+  set net [$block findNet $name]
+  if {[llength [$net getBTerms]] > 0 || [$net getSigType] eq "CLOCK"} {
+    puts [format "eco3: %s has guides %.1f um beyond its pins and a port or a clock; left as it is" $name [expr {double($reach) / $dbu}]]
+    continue
+  }
+  lassign [eco3_pin_box $net] px0 py0 px1 py1
+  set ix0 [expr {max(0, [eco_grid_index $eco_tile_grid_x $px0] - 1)}]
+  set iy0 [expr {max(0, [eco_grid_index $eco_tile_grid_y $py0] - 1)}]
+  set ix1 [expr {min([llength $eco_tile_grid_x] - 1, [eco_grid_index $eco_tile_grid_x $px1] + 1)}]
+  set iy1 [expr {min([llength $eco_tile_grid_y] - 1, [eco_grid_index $eco_tile_grid_y $py1] + 1)}]
+  set die [$block getDieArea]
+  set x1 [expr {$ix1 + 1 < [llength $eco_tile_grid_x] ? [lindex $eco_tile_grid_x [expr {$ix1 + 1}]] : [$die xMax]}]
+  set y1 [expr {$iy1 + 1 < [llength $eco_tile_grid_y] ? [lindex $eco_tile_grid_y [expr {$iy1 + 1}]] : [$die yMax]}]
+  set box [odb::new_Rect [lindex $eco_tile_grid_x $ix0] [lindex $eco_tile_grid_y $iy0] $x1 $y1]
+  set own {}
+  foreach iterm [$net getITerms] {
+    lappend own [$iterm getInst]
+  }
+  set over ""
+  foreach {tile tile_box} $eco_tile_boxes {
+    if {[lsearch -exact $own $tile] >= 0} continue
+    if {[eco_tile_depth $box $tile_box] > $eco_tile_gcell} {
+      set over [$tile getName]
+    }
+  }
+  if {$over ne ""} {
+    puts [format "eco3: %s has guides %.1f um beyond its pins, whose box lies over %s; left as it is" $name [expr {double($reach) / $dbu}] $over]
+    continue
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set tech [[ord::get_db] getTech]
+  foreach {layer via} {M1 M2 M2 M3 M3 M4 M4 M5 M5 M6 M6 M7 M7 M7} {
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box 0
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr redrawn
+  puts [format "eco3: %s had guides %.1f um beyond its pins; new guides over (%.2f, %.2f) to (%.2f, %.2f) um" \
+    $name [expr {double($reach) / $dbu}] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+puts "eco3: $redrawn nets with guides far beyond their pins, redrawn"
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
