@@ -431,7 +431,8 @@ standard-cell area.
      - 95fb3a3 (placement stage: hub cells spread over a band of the hub),
        global placement of ``top-final-14``, every later stage built again
      - detailed route: 83 violations after 1 h 34 min (61 at tile 6's pin
-       edge, 22 of one net over tile 1); ECO stages not run; early power
+       edge, 22 of one net over tile 1); three ECO stages: the third
+       stage's route has no violation; fill and GDS not run; early power
        and drop read on it (scratch configuration): 261.2 mW, 1.11% /
        1.52%
      - -8.0 at the route stage (one endpoint; next +3.6); -83.1 extracted

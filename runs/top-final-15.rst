@@ -169,8 +169,164 @@ Picture of the detailed route: ``te_top_final_15_detail.png`` (signal
 wires and cells, supply straps left out; ``flow/scripts/picture.tcl`` on
 ``build/te_top/detail.odb``).
 
+First ECO stage
+---------------
+
+``make top-eco top-eco2 top-eco3`` (14 threads) from 06:47 UTC, on this
+run's detailed route. The first stage's timer, on the extraction of that
+route (SS and FF loaded, one SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the stage's repair
+     - After it (before its route)
+   * - Setup (TNS)
+     - -83.1 ps (-321.9)
+     - +23.0 ps (0)
+   * - Hold (TNS)
+     - -33.5 ps (-1,012.6)
+     - +8.0 ps (0)
+   * - Slew violations
+     - 203
+     - 66
+   * - ``core_clk`` port registers against the mean of its 11,153
+       registers
+     - -64.6 to +14.3 ps, 4 beyond 5% of the period
+     - -30.0 to +14.3 ps, none beyond (11 delay buffers before 4 clock
+       pins)
+
+It pulled back the 16 VDD stripe ends at tile 6's pin edge with their
+vias, took up the 179 nets on the tile pins beside them, split two clock
+nets (worst sink slew 99.6 and 193.1 ps), and its repair put 142 buffers
+on 124 nets over the slew limit, resized 7 cells for setup and inserted
+387 hold buffers: 572 new or resized cells, none moved by legalisation,
+725 nets taken up before its incremental global route. Its detailed route
+of every net from the guides (1 h 36 min) gave, by round: 18,515, 4,321,
+4,171, 471, 160, 113, 84, 82, 82, 42, 36 (rounds 10 to 14), 54, 41, 41,
+41, 37 (rounds 19 to 22).
+
+The 37 markers that it leaves (``build/te_top/reports/eco_drc.rpt``) are
+of the guide class: 22 of ``g_fetch[1].u_fetch/_0092_`` against tile 1 (as
+after the detailed route) and 15 of ``g_fetch[0].u_fetch/_0079_`` against
+tile 0 at x 86.6 um, with the stripes beside them; one more is on
+``spine_data[792]``.
+
+Nets sent round a tile
+----------------------
+
+The second stage's timer, on the first stage's extracted route, read
+setup -177.0 ps (TNS -2,003.2) and 159 slew violations, the worst 1,361 ps
+at a pair 0 register's D pin, where the first stage had predicted +23.0 ps
+and 66. The nets with the largest capacitance on that extraction (60 to
+90 fF, against 12 to 17 fF for their like in the other fetch units) were
+nets of the first stage's new slew buffers in pair 0's channel between
+tiles 0 and 1, and one net that it did not change,
+``spine_data[201]``, went from 11.8 to 69.3 fF. A scratch script read
+every net's guides against the box of its pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Nets whose guides reach more than 60 um beyond their pins
+     - Farthest
+   * - Route stage (its global route)
+     - 0
+     - 41 um (leg trunks)
+   * - First ECO stage (its incremental global route)
+     - 51
+     - 96 um
+   * - Second ECO stage, placed (its incremental global route)
+     - 16
+     - 96 um
+
+Their guides run from pair 0's channel out to x 263 um (tile 1's right
+edge) or to the die's left edge, round tile 1 or tile 0: an incremental
+global route sees the capacity that the kept routes use, and the channel
+had none left. The third stage now takes such nets out of its repeater
+list, takes up their wires, and after its global route draws every net's
+guides that reach more than 60 um beyond its pins again over the box of
+its pins grown by one gcell, M1 to M7, as for a guide over a tile (commit
+3a94e9d). Tried on the second stage's placed database, it redrew all 16
+and left none. The first and second stages are unchanged.
+
+Second ECO stage
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (the stage's timer, on the first stage's extracted route)
+     - Before
+     - After drive, repair and hold (before its route)
+   * - Setup (TNS)
+     - -177.0 ps (-2,003.2)
+     - -68.2 ps (-238.6)
+   * - Hold (TNS)
+     - -8.4 ps (-20.9)
+     - +8.0 ps (0)
+   * - Slew violations
+     - 159
+     - 80
+   * - Port registers against their clock's mean
+     - ``core_clk`` -31.6 to +14.2 ps, ``cfg_clk`` -38.9 to +39.9 ps
+     - none beyond 5% of the period
+
+It gave 232 drivers twice their drive, put 16 slew buffers on 60 nets,
+resized 117 cells for setup and inserted 60 hold buffers (334 new,
+resized or moved cells), and its guide check redrew the three nets that
+the first stage's global route had laid over tiles 0 and 1
+(``g_fetch[0].u_fetch/_0079_``, ``g_fetch[1].u_fetch/_0047_``,
+``g_fetch[1].u_fetch/_0092_``). Its detailed route of every net from the
+guides (1 h 30 min) gave, by round: 20,191, 5,482, 4,801, 880, 511, 262,
+192, 156, 105, 76, 26, 14, 7, 7, then 2 (one round 3) to round 39. The 2
+markers left are M4 spacing of ``g_fetch[0].u_fetch/u_buffer/net31085``
+against tile 0's edge at x 86.6 um.
+
+Third ECO stage
+---------------
+
+``make build/te_top/eco3.odb`` (commit 3a94e9d, 14 threads), on the
+second stage's route. Its timer, on that route's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (the stage's timer)
+     - Before
+     - After repeaters
+     - After hold repair (before its route)
+   * - Setup (TNS)
+     - +27.2 ps (0)
+     - +27.2 ps (0)
+     - +27.2 ps (0)
+   * - Hold (TNS)
+     - +6.8 ps (0)
+     - +6.8 ps (0)
+     - +8.1 ps (0)
+   * - Slew violations
+     - 57
+     - 18
+     - 18
+
+The second stage's route of every net brought setup from its predicted
+-68.2 ps to +27.2 ps. Most of the 57 slews are on the 16 nets sent round a
+tile (up to 949.6 ps), whose extraction still has the detour; the rest
+are leg trunks of 104 to 192 um and two scan-enable nets. The stage put 7
+``BUFx4f`` repeaters on the latter (none on the 16), 17 hold cells,
+redrew the guides of all 16 nets over their own pins, and found no guide
+over a tile. 235 nets were taken up, 266 had no wire before the detailed
+route. Its detailed route (1 h 4 min, ended 11:28 UTC) gave, by round:
+3,115, 404, 257, 135, 99, 1, 0. **No violation is left**
+(``build/te_top/reports/eco3_drc.rpt`` is empty).
+
 Not run
 -------
 
-The three ECO stages, fill, GDS, the sign-off run, the top's own checks
-(scan shift, flat timing, layout figures) and its views.
+The ECO stages' own timer on the third stage's route (``make
+top-eco-check ECO_STAGE=eco3``), so the slews of the 16 rerouted nets
+have no figure yet; fill and GDS (``make top-final``), the sign-off run,
+the top's own checks (scan shift, flat timing, layout figures) and its
+views.
