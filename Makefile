@@ -281,7 +281,8 @@ $(TOP)/eco2.odb: $(TOP)/eco2.stamp
 
 # a third round on the second's extracted route: a repeater halfway along
 # each net whose routed length breaks the slew limit, and the nets of the
-# second round's router markers routed again, every other wire kept
+# second round's router markers routed again, every other wire kept (with
+# more than 300 nets without a wire, every net routed again from the guides)
 $(TOP)/eco3.stamp: $(TOP)/eco2.odb $(TILE_VIEWS) FORCE
 	$(call stamp,$(TOP)/eco2.odb $(TOP)/reports/eco2_drc.rpt $(TILE_VIEWS) flow/te_top/eco3_extract.tcl flow/te_top/eco3.tcl flow/te_top/eco_tile_guides.tcl $(ROUTE_SCRIPTS) $(KIT) $(TOP_FLOW))
 

@@ -21,9 +21,13 @@
 # buffer. So this stage keeps every wire but those of the nets it changes,
 # of the nets on the cells that abut a new repeater, whose pin access the
 # router computes anew (DRT-1231 in run top-final-5), and of the nets that
-# the second ECO stage's router markers name. The incremental routes of
-# runs top-final-5 and top-final-7 took up the wires of 552 and 1,429 nets
-# and did not converge; this one takes up tens.
+# the second ECO stage's router markers name. Such routes took up the
+# wires of 178, 255 and 235 nets in runs top-final-9, top-final-12 and
+# top-final-15 and ended with 10, 0 and 0 violations; those of runs
+# top-final-5 and top-final-7 took up 552 and 1,429 and did not converge.
+# With more than 300 nets without a wire, the stage takes up every wire and
+# routes every net again from the guides, as the first two stages do
+# (below).
 #
 # Nets whose guides the earlier stages' incremental global routes sent
 # round a tile are routed again over the box of their own pins (below).
@@ -468,11 +472,27 @@ foreach net [$block getNets] {
 }
 puts "eco3: $unrouted nets without a wire before the detailed route"
 write_db build/te_top/eco3_placed.odb
-# The incremental routes of runs top-final-5 and top-final-7 began with
-# 1,429 and more nets without a wire and did not converge; this stage is
-# meant for tens, and stops rather than start such a route.
-if {$unrouted > 300} {
-  error "eco3: $unrouted nets without a wire; the incremental route is meant for tens"
+# The incremental route is kept for at most 300 nets without a wire (the
+# runs named at the top). With more, every wire is taken up and every net
+# routed again from the guides, as in the first and second ECO stages,
+# whose routes of every net ended with 37 and 2 violations on run
+# top-final-15 (the first before its guides over tiles were redrawn); the
+# guides of the nets changed here are those that this stage's global route
+# and guide checks left.
+set incremental_limit 300
+if {$unrouted > $incremental_limit} {
+  set taken 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr taken
+    }
+  }
+  puts "eco3: $unrouted nets without a wire, more than $incremental_limit: wires of all $taken routed nets taken up; detailed route of every net from the guides"
+} else {
+  puts "eco3: incremental route of $unrouted nets, every other wire kept"
 }
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
