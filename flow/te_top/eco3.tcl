@@ -367,12 +367,32 @@ close $report
 # every net on such a cell and on the cells within 1 um of it are taken up,
 # as the first ECO stage did when it still kept wires.
 proc nets_around {block iterm} {
-  set box [[$iterm getInst] getBBox]
+  set inst [$iterm getInst]
+  # A macro's pin: the window is the pin's own shape grown by 1 um, since
+  # the macro's box holds no standard cell and its halo keeps them more
+  # than 1 um off its edge; the macro's other pins in that window count as
+  # its neighbours (a DRT-1231 on an activation bank's data input in the
+  # third stage's route of run top-final-16 took up no wire by the box).
+  set macro [[$inst getMaster] isBlock]
+  set box [expr {$macro ? [$iterm getBBox] : [$inst getBBox]}]
   set x1 [expr {[$box xMin] - 1000}]
   set y1 [expr {[$box yMin] - 1000}]
   set x2 [expr {[$box xMax] + 1000}]
   set y2 [expr {[$box yMax] + 1000}]
   set names {}
+  set own [$iterm getNet]
+  if {$own ne "NULL" && ![$own isSpecial]} {
+    lappend names [$own getName]
+  }
+  if {$macro} {
+    foreach other [$inst getITerms] {
+      set net [$other getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set b [$other getBBox]
+      if {[$b xMax] < $x1 || [$b xMin] > $x2 || [$b yMax] < $y1 || [$b yMin] > $y2} continue
+      lappend names [$net getName]
+    }
+  }
   foreach inst [$block getInsts] {
     set b [$inst getBBox]
     if {[$b xMax] < $x1 || [$b xMin] > $x2 || [$b yMax] < $y1 || [$b yMin] > $y2} continue
@@ -532,6 +552,10 @@ for {set attempt 1} {1} {incr attempt} {
     }
     puts "eco3: route attempt $attempt stopped on DRT-1231 at $pin_name"
   }
-  puts "eco3: wires of $taken nets on and beside those cells taken up"
+  puts "eco3: wires of $taken nets on and beside those pins' cells taken up"
+  # with no wire taken up the next attempt would repeat this one
+  if {$taken == 0} {
+    error "eco3: route attempt $attempt stopped on DRT-1231 and no wire was left to take up around the pins it names, see $route_log.$attempt"
+  }
 }
 write_db build/te_top/eco3.odb
