@@ -500,7 +500,8 @@ write_db build/te_top/eco3_placed.odb
 # guides of the nets changed here are those that this stage's global route
 # and guide checks left.
 set incremental_limit 300
-if {$unrouted > $incremental_limit} {
+set full_route [expr {$unrouted > $incremental_limit}]
+if {$full_route} {
   set taken 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -518,7 +519,24 @@ if {$unrouted > $incremental_limit} {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 # Each attempt's messages go to a log of their own, read back here: the
 # wires around a pin named by DRT-1231 are taken up as above, and the route
-# is tried again, at most four times.
+# is tried again, at most four times. If the fourth attempt stops on
+# DRT-1231 too, or a retry finds no wire to take up, every wire is taken up
+# and every net routed again from the guides, once (as in the first two ECO
+# stages): in run top-final-16 the incremental route stopped on a pair
+# register's scan enable and then on two data inputs of activation bank 2,
+# none of them on a net that the stage had changed.
+proc eco3_take_up_all {block why} {
+  set taken 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr taken
+    }
+  }
+  puts "eco3: $why: wires of all $taken routed nets taken up; detailed route of every net from the guides"
+}
 set route_log build/te_top/logs/eco3_route.log
 for {set attempt 1} {1} {incr attempt} {
   utl::redirectFileBegin $route_log.$attempt
@@ -534,8 +552,13 @@ for {set attempt 1} {1} {incr attempt} {
     break
   }
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {$attempt >= 4 || [llength $pins] == 0} {
+  if {$full_route || [llength $pins] == 0} {
     error "eco3: detailed route failed ($message), see $route_log.$attempt"
+  }
+  if {$attempt >= 4} {
+    eco3_take_up_all $block "route attempt $attempt stopped on DRT-1231 at [lindex $pins 1]"
+    set full_route 1
+    continue
   }
   set taken 0
   foreach {match pin_name} $pins {
@@ -555,7 +578,8 @@ for {set attempt 1} {1} {incr attempt} {
   puts "eco3: wires of $taken nets on and beside those pins' cells taken up"
   # with no wire taken up the next attempt would repeat this one
   if {$taken == 0} {
-    error "eco3: route attempt $attempt stopped on DRT-1231 and no wire was left to take up around the pins it names, see $route_log.$attempt"
+    eco3_take_up_all $block "no wire was left to take up around the pins of route attempt $attempt"
+    set full_route 1
   }
 }
 write_db build/te_top/eco3.odb
