@@ -443,6 +443,23 @@ standard-cell area.
      - 83 router violations after the detailed route
      - 94,256 design area at the route stage
      - `top-final-15.rst <top-final-15.rst>`_
+   * - ``top-final-16``
+     - 5b13d4b and 6a44d64 (third ECO stage), clean checkout, empty build
+       folder; the tile built again (``tile-final-8``'s figures) and
+       signed off
+     - third ECO stage: its incremental route did not converge (2,662
+       violations after round 40); no database written
+     - -57.9 extracted after the detailed route; +12.8 in the third ECO
+       stage's timer
+     - -156.5 extracted after the detailed route; 0 in the third ECO
+       stage's timer
+     - -22.0 extracted after the detailed route; +8.0 after the third ECO
+       stage's hold repair
+     - 1,019 (route stage)
+     - 78 router violations after the detailed route, 43 after the first
+       ECO stage's route, 0 after the second's; 2,662 after the third's
+     - 94,262 design area at the route stage
+     - `top-final-16.rst <top-final-16.rst>`_
    * - ``function-1``
      - 7b702c7
      - bench, coverage, mutants
