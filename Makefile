@@ -279,17 +279,33 @@ $(TOP)/eco2.odb: $(TOP)/eco2.stamp
 	$(OPENROAD) flow/te_top/eco2_extract.tcl 2>&1 | tee $(TOP)/logs/eco2_extract.log
 	$(OPENROAD) flow/te_top/eco2.tcl 2>&1 | tee $(TOP)/logs/eco2.log
 
-# a third round on the second's extracted route: a repeater halfway along
-# each net whose routed length breaks the slew limit, and the nets of the
-# second round's router markers routed again, every other wire kept (with
-# more than 300 nets without a wire, every net routed again from the guides)
+# a third round on the second's extracted route: a repeater on each net
+# whose routed length breaks the slew limit, and the nets of the second
+# round's router markers routed again, every other wire kept. The route
+# (eco3_route.tcl) runs one attempt a process: an attempt that stops on
+# DRT-1231 (status 2) is followed by one with the wires around that pin
+# taken up too; after a fourth such stop, or an incremental route that ends
+# with markers (status 3), every net is routed again from the guides once.
 $(TOP)/eco3.stamp: $(TOP)/eco2.odb $(TILE_VIEWS) FORCE
-	$(call stamp,$(TOP)/eco2.odb $(TOP)/reports/eco2_drc.rpt $(TILE_VIEWS) flow/te_top/eco3_extract.tcl flow/te_top/eco3.tcl flow/te_top/eco_tile_guides.tcl $(ROUTE_SCRIPTS) $(KIT) $(TOP_FLOW))
+	$(call stamp,$(TOP)/eco2.odb $(TOP)/reports/eco2_drc.rpt $(TILE_VIEWS) flow/te_top/eco3_extract.tcl flow/te_top/eco3.tcl flow/te_top/eco3_route.tcl flow/te_top/eco3_nets_around.tcl flow/te_top/eco_tile_guides.tcl $(ROUTE_SCRIPTS) $(KIT) $(TOP_FLOW))
 
 $(TOP)/eco3.odb: THREADS := $(TOP_ROUTE_THREADS)
 $(TOP)/eco3.odb: $(TOP)/eco3.stamp
 	$(OPENROAD) flow/te_top/eco3_extract.tcl 2>&1 | tee $(TOP)/logs/eco3_extract.log
 	$(OPENROAD) flow/te_top/eco3.tcl 2>&1 | tee $(TOP)/logs/eco3.log
+	rm -f $(TOP)/eco3_retry_pins.txt $(TOP)/logs/eco3_route*.log
+	attempt=0; full=0; \
+	while :; do \
+	  attempt=$$((attempt + 1)); status=0; \
+	  ECO3_RETRY_PINS=$(TOP)/eco3_retry_pins.txt ECO3_FULL_ROUTE=$$full \
+	  ECO3_ROUTE_LOG=$(TOP)/logs/eco3_route_drt.$$attempt.log \
+	    $(OPENROAD) flow/te_top/eco3_route.tcl 2>&1 | tee $(TOP)/logs/eco3_route.$$attempt.log || status=$$?; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$full -eq 1 ] || { [ $$status -ne 2 ] && [ $$status -ne 3 ]; }; then \
+	    echo "eco3 route: attempt $$attempt failed with status $$status"; exit 1; \
+	  fi; \
+	  if [ $$status -eq 3 ] || [ $$attempt -ge 4 ]; then full=1; fi; \
+	done
 
 # The ECO stages run between the detailed route and fill: TOP_ECO=3 (the
 # default) all three, TOP_ECO=2 the first two, TOP_ECO=1 the first, TOP_ECO=0 none. On the routed

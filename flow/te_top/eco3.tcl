@@ -11,8 +11,8 @@
 # BUFx8 each drive a 190 um trunk at 411, 399 and 326 ps), and two INVx1
 # leg drivers whose own outputs are over the limit. A stronger driver does
 # not bring the first kind under, so each such net gets one repeater: at
-# the middle of its driver-to-farthest-sink span, or beside a driver that
-# is itself too weak. Their paths have 280 ps or more of setup slack and 55
+# the point off the macros that shortens the longer of its two stages
+# most, or beside a driver that is itself too weak. Their paths have 280 ps or more of setup slack and 55
 # ps or more of hold slack at SS in that run, so a repeater's delay is of
 # no account.
 #
@@ -190,8 +190,83 @@ puts "eco3: [llength $candidates] nets with a standard cell's pin over $slew_thr
 
 global_route -start_incremental
 
-# one repeater a net, at the middle of the span from the driver to its
-# farthest sink; the sinks nearer that middle than the driver move to it
+# Places where no standard cell goes: the SRAMs and tiles grown by their
+# halo, and the hard placement blockages.
+set keep_out {}
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set b [$inst getBBox]
+  lappend keep_out [list [expr {[$b xMin] - $halo}] [expr {[$b yMin] - $halo}] \
+                      [expr {[$b xMax] + $halo}] [expr {[$b yMax] + $halo}]]
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set b [$blockage getBBox]
+  lappend keep_out [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+}
+set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+proc eco3_free {x y} {
+  global keep_out core_box
+  lassign $core_box cx0 cy0 cx1 cy1
+  if {$x < $cx0 || $x > $cx1 || $y < $cy0 || $y > $cy1} {
+    return 0
+  }
+  foreach box $keep_out {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+# A repeater's place: of the points on a 1 um grid over the box of the
+# net's pins that lie off every macro and blockage, the one whose longer
+# stage is the shortest, the driver's (to the repeater and to the sinks it
+# keeps) or the repeater's (to the sinks nearer it than the driver, which
+# move to it); ties go to the shorter sum of the two. The legaliser then
+# moves it to the nearest free site.
+proc eco3_repeater_point {dx dy sinks} {
+  global dbu
+  set x0 $dx; set x1 $dx; set y0 $dy; set y1 $dy
+  foreach sink $sinks {
+    lassign $sink iterm sx sy
+    set x0 [expr {min($x0, $sx)}]; set x1 [expr {max($x1, $sx)}]
+    set y0 [expr {min($y0, $sy)}]; set y1 [expr {max($y1, $sy)}]
+  }
+  set best ""
+  for {set x $x0} {$x <= $x1} {incr x $dbu} {
+    for {set y $y0} {$y <= $y1} {incr y $dbu} {
+      if {![eco3_free $x $y]} continue
+      set driven [expr {abs($x - $dx) + abs($y - $dy)}]
+      set kept 0
+      set moved 0
+      foreach sink $sinks {
+        lassign $sink iterm sx sy
+        set to_repeater [expr {abs($sx - $x) + abs($sy - $y)}]
+        set to_driver [expr {abs($sx - $dx) + abs($sy - $dy)}]
+        if {$to_repeater < $to_driver} {
+          set moved [expr {max($moved, $to_repeater)}]
+        } else {
+          set kept [expr {max($kept, $to_driver)}]
+        }
+      }
+      if {$moved == 0} continue
+      set longer [expr {max($driven, $kept, $moved)}]
+      set sum [expr {max($driven, $kept) + $moved}]
+      if {$best eq "" || $longer < [lindex $best 0] || ($longer == [lindex $best 0] && $sum < [lindex $best 1])} {
+        set best [list $longer $sum $x $y]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco3: no free point for a repeater in the box of the pins of the driver at ([expr {$dx / $dbu}], [expr {$dy / $dbu}]) um"
+  }
+  return [lrange $best 2 3]
+}
+
+# one repeater a net (above); the sinks nearer it than the driver move to it
 set repeaters {}
 set touched {}
 set index 0
@@ -218,11 +293,11 @@ foreach item $candidates {
   set driver_slew [pin_slew $driver]
   if {$driver_slew > 250.0} {
     set fraction [expr {min(0.5, 3.0 * $dbu / double($far_distance))}]
+    set mx [expr {round($dx + $fraction * ($fx - $dx))}]
+    set my [expr {round($dy + $fraction * ($fy - $dy))}]
   } else {
-    set fraction 0.5
+    lassign [eco3_repeater_point $dx $dy $sinks] mx my
   }
-  set mx [expr {round($dx + $fraction * ($fx - $dx))}]
-  set my [expr {round($dy + $fraction * ($fy - $dy))}]
   set moved {}
   foreach sink $sinks {
     lassign $sink iterm sx sy
@@ -364,48 +439,8 @@ close $report
 # pin of pair_data[139] in pair 2's left stage at the start of round 0 on
 # the route of top-final-5, and the SI pin of pair_data[146] in pair 3's
 # right stage at 70% of round 0 in this stage's first attempt. The wires of
-# every net on such a cell and on the cells within 1 um of it are taken up,
-# as the first ECO stage did when it still kept wires.
-proc nets_around {block iterm} {
-  set inst [$iterm getInst]
-  # A macro's pin: the window is the pin's own shape grown by 1 um, since
-  # the macro's box holds no standard cell and its halo keeps them more
-  # than 1 um off its edge; the macro's other pins in that window count as
-  # its neighbours (a DRT-1231 on an activation bank's data input in the
-  # third stage's route of run top-final-16 took up no wire by the box).
-  set macro [[$inst getMaster] isBlock]
-  set box [expr {$macro ? [$iterm getBBox] : [$inst getBBox]}]
-  set x1 [expr {[$box xMin] - 1000}]
-  set y1 [expr {[$box yMin] - 1000}]
-  set x2 [expr {[$box xMax] + 1000}]
-  set y2 [expr {[$box yMax] + 1000}]
-  set names {}
-  set own [$iterm getNet]
-  if {$own ne "NULL" && ![$own isSpecial]} {
-    lappend names [$own getName]
-  }
-  if {$macro} {
-    foreach other [$inst getITerms] {
-      set net [$other getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set b [$other getBBox]
-      if {[$b xMax] < $x1 || [$b xMin] > $x2 || [$b yMax] < $y1 || [$b yMin] > $y2} continue
-      lappend names [$net getName]
-    }
-  }
-  foreach inst [$block getInsts] {
-    set b [$inst getBBox]
-    if {[$b xMax] < $x1 || [$b xMin] > $x2 || [$b yMax] < $y1 || [$b yMin] > $y2} continue
-    if {[[$inst getMaster] isBlock]} continue
-    foreach other [$inst getITerms] {
-      set net [$other getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend names [$net getName]
-      }
-    }
-  }
-  return $names
-}
+# every net on such a cell and on the cells within 1 um of it are taken up.
+source flow/te_top/eco3_nets_around.tcl
 foreach pin_name {
   {u_spine/g_pair\[2\].g_side\[0\].u_pair/pair_data\[139\]$_DFF_P_/SE}
   {u_spine/g_pair\[3\].g_side\[1\].u_pair/pair_data\[146\]$_DFF_P_/SI}
@@ -492,94 +527,3 @@ foreach net [$block getNets] {
 }
 puts "eco3: $unrouted nets without a wire before the detailed route"
 write_db build/te_top/eco3_placed.odb
-# The incremental route is kept for at most 300 nets without a wire (the
-# runs named at the top). With more, every wire is taken up and every net
-# routed again from the guides, as in the first and second ECO stages,
-# whose routes of every net ended with 37 and 2 violations on run
-# top-final-15 (the first before its guides over tiles were redrawn); the
-# guides of the nets changed here are those that this stage's global route
-# and guide checks left.
-set incremental_limit 300
-set full_route [expr {$unrouted > $incremental_limit}]
-if {$full_route} {
-  set taken 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr taken
-    }
-  }
-  puts "eco3: $unrouted nets without a wire, more than $incremental_limit: wires of all $taken routed nets taken up; detailed route of every net from the guides"
-} else {
-  puts "eco3: incremental route of $unrouted nets, every other wire kept"
-}
-
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
-# Each attempt's messages go to a log of their own, read back here: the
-# wires around a pin named by DRT-1231 are taken up as above, and the route
-# is tried again, at most four times. If the fourth attempt stops on
-# DRT-1231 too, or a retry finds no wire to take up, every wire is taken up
-# and every net routed again from the guides, once (as in the first two ECO
-# stages): in run top-final-16 the incremental route stopped on a pair
-# register's scan enable and then on two data inputs of activation bank 2,
-# none of them on a net that the stage had changed.
-proc eco3_take_up_all {block why} {
-  set taken 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr taken
-    }
-  }
-  puts "eco3: $why: wires of all $taken routed nets taken up; detailed route of every net from the guides"
-}
-set route_log build/te_top/logs/eco3_route.log
-for {set attempt 1} {1} {incr attempt} {
-  utl::redirectFileBegin $route_log.$attempt
-  set failed [catch {
-    detailed_route -droute_end_iter 40 -output_drc build/te_top/reports/eco3_drc.rpt -verbose 1
-  } message]
-  utl::redirectFileEnd
-  set log [open $route_log.$attempt]
-  set text [read $log]
-  close $log
-  puts [join [lrange [split [string trimright $text] "\n"] end-39 end] "\n"]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {$full_route || [llength $pins] == 0} {
-    error "eco3: detailed route failed ($message), see $route_log.$attempt"
-  }
-  if {$attempt >= 4} {
-    eco3_take_up_all $block "route attempt $attempt stopped on DRT-1231 at [lindex $pins 1]"
-    set full_route 1
-    continue
-  }
-  set taken 0
-  foreach {match pin_name} $pins {
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-      error "eco3: pin $pin_name from the router's message not found"
-    }
-    foreach name [lsort -unique [nets_around $block $iterm]] {
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr taken
-      }
-    }
-    puts "eco3: route attempt $attempt stopped on DRT-1231 at $pin_name"
-  }
-  puts "eco3: wires of $taken nets on and beside those pins' cells taken up"
-  # with no wire taken up the next attempt would repeat this one
-  if {$taken == 0} {
-    eco3_take_up_all $block "no wire was left to take up around the pins of route attempt $attempt"
-    set full_route 1
-  }
-}
-write_db build/te_top/eco3.odb
