@@ -151,7 +151,8 @@ $(POWER_SIM)/activity.txt $(POWER_SIM)/workload.vcd &: $(POWER_SIM)/window.txt f
 		--trimmed $(POWER_SIM)/workload.vcd --table $(POWER_SIM)/activity.txt
 	rm $(POWER_SIM)/full.vcd
 
-$(POWER)/inputs.stamp: FORCE
+# The stamp hashes the activity table and the views, so they are built first.
+$(POWER)/inputs.stamp: $(POWER_SIM)/activity.txt $(HANDOFF_TILE_VIEWS) $(HANDOFF_TOP_VIEWS) FORCE
 	$(call stamp,$(TILE)/final/final.odb $(TOP)/final/final.odb $(POWER_SIM)/activity.txt \
 		$(HANDOFF_TILE_VIEWS) $(HANDOFF_TOP_VIEWS) flow/handoff/power.tcl $(KIT) flow/te_tile/func.sdc flow/te_top/func.sdc)
 
