@@ -307,8 +307,36 @@ $(TOP)/eco3.odb: $(TOP)/eco3.stamp
 	  if [ $$status -eq 3 ] || [ $$attempt -ge 4 ]; then full=1; fi; \
 	done
 
-# The ECO stages run between the detailed route and fill: TOP_ECO=3 (the
-# default) all three, TOP_ECO=2 the first two, TOP_ECO=1 the first, TOP_ECO=0 none. On the routed
+# the clock-pin stage, on the third stage's extracted route: a register
+# whose clock pin hangs on a clock trunk over the clock-pin slew limit is
+# moved to the nearest leaf net, and the nets are routed again, every other
+# wire kept (eco_route.tcl, one attempt a process, as for the third stage)
+$(TOP)/eco_clock.stamp: $(TOP)/eco3.odb $(TILE_VIEWS) FORCE
+	$(call stamp,$(TOP)/eco3.odb $(TILE_VIEWS) flow/te_top/eco_check_extract.tcl flow/te_top/eco_clock.tcl flow/te_top/eco_route.tcl flow/te_top/eco3_nets_around.tcl flow/te_top/eco_tile_guides.tcl $(ROUTE_SCRIPTS) $(KIT) $(TOP_FLOW))
+
+$(TOP)/eco_clock.odb: THREADS := $(TOP_ROUTE_THREADS)
+$(TOP)/eco_clock.odb: $(TOP)/eco_clock.stamp
+	rm -f $@ $(TOP)/eco_clock_retry_pins.txt $(TOP)/logs/eco_clock_route*.log
+	ECO_DB=$(TOP)/eco3.odb ECO_SPEF=$(TOP)/eco_clock.spef $(OPENROAD) flow/te_top/eco_check_extract.tcl \
+		2>&1 | tee $(TOP)/logs/eco_clock_extract.log
+	$(OPENROAD) flow/te_top/eco_clock.tcl 2>&1 | tee $(TOP)/logs/eco_clock.log
+	test -f $@ || { attempt=0; full=0; \
+	while :; do \
+	  attempt=$$((attempt + 1)); status=0; \
+	  ECO_ROUTE_IN=$(TOP)/eco_clock_placed.odb ECO_ROUTE_OUT=$@ ECO_ROUTE_DRC=$(TOP)/reports/eco_clock_drc.rpt \
+	  ECO_RETRY_PINS=$(TOP)/eco_clock_retry_pins.txt ECO_FULL_ROUTE=$$full \
+	  ECO_ROUTE_LOG=$(TOP)/logs/eco_clock_route_drt.$$attempt.log \
+	    $(OPENROAD) flow/te_top/eco_route.tcl 2>&1 | tee $(TOP)/logs/eco_clock_route.$$attempt.log || status=$$?; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$full -eq 1 ] || { [ $$status -ne 2 ] && [ $$status -ne 3 ]; }; then \
+	    echo "eco_clock route: attempt $$attempt failed with status $$status"; exit 1; \
+	  fi; \
+	  if [ $$status -eq 3 ] || [ $$attempt -ge 4 ]; then full=1; fi; \
+	done; }
+
+# The ECO stages run between the detailed route and fill: TOP_ECO=4 (the
+# default) all three and the clock-pin stage, TOP_ECO=3 the three, TOP_ECO=2
+# the first two, TOP_ECO=1 the first, TOP_ECO=0 none. On the routed
 # database of run top-final-5 the first stage's incremental route stopped
 # with DRT-1231, so it routes every net again from the guides; with the
 # repair's slew and capacitance margins at 2% that route converged to 5
@@ -317,7 +345,7 @@ $(TOP)/eco3.odb: $(TOP)/eco3.stamp
 # top-final-6). The second stage mends what the first one's route left
 # (names, hold, slew); its route with the other wires kept did not
 # converge (run top-final-7), its route of every net did (run top-final-8).
-# The third stage (TOP_ECO=3, the default) puts repeaters on the 8 nets
+# The third stage (TOP_ECO=3) puts repeaters on the 8 nets
 # over the slew limit in that run and routes 194 nets again with every
 # other wire kept: in its own timer no slew is left and setup and hold are
 # unchanged, and its route converged to 10 violations in the same halo as
@@ -329,12 +357,12 @@ $(TOP)/eco3.odb: $(TOP)/eco3.stamp
 # route sent round a tile (run top-final-15).
 # A fourth stage ran at commits 2c94ba6 and a9872bf (run top-final-11) and
 # built no database; its scripts are in flow/te_top/retired.
-TOP_ECO ?= 3
-TOP_FINAL_INPUT := $(if $(filter 3,$(TOP_ECO)),$(TOP)/eco3.odb,$(if $(filter 2,$(TOP_ECO)),$(TOP)/eco2.odb,$(if $(filter 1,$(TOP_ECO)),$(TOP)/eco.odb,$(TOP)/detail.odb)))
+TOP_ECO ?= 4
+TOP_FINAL_INPUT := $(if $(filter 4,$(TOP_ECO)),$(TOP)/eco_clock.odb,$(if $(filter 3,$(TOP_ECO)),$(TOP)/eco3.odb,$(if $(filter 2,$(TOP_ECO)),$(TOP)/eco2.odb,$(if $(filter 1,$(TOP_ECO)),$(TOP)/eco.odb,$(TOP)/detail.odb))))
 
 # the ECO stages' own timer on a stage's routed database, extracted again:
 # make top-eco-check ECO_STAGE=eco3 (setup, hold, slew and capacitance)
-ECO_STAGE ?= eco$(TOP_ECO)
+ECO_STAGE ?= $(if $(filter 4,$(TOP_ECO)),eco_clock,eco$(TOP_ECO))
 .PHONY: top-eco-check
 top-eco-check: $(TOP)/$(ECO_STAGE).odb
 	@mkdir -p $(TOP)/check
