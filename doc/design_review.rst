@@ -265,12 +265,12 @@ here.
      - Both sign-off configurations take power over the steady window
        (``[power]`` ``from_ns`` and ``to_ns``). The tile's M6 straps stand
        every 2.7 um and the top's M8 straps every 10.8 um, with 1.9 um M8
-       and M9 straps. The tile's run passes; open until the top's run passes
+       and M9 straps. The tile's run passes; the top's drop passes within a run that fails on hold
      - IR-drop checks of both levels' sign-off runs: 0.24% and 0.21% in the
        tile at 14.82 mW (``tile-final-8``, ``SIGNOFF PASS``). The top's
-       sign-off run on the current mesh has not been made; an early read
-       of the same checks on the detailed-route database of
-       ``top-final-15`` gave 1.11% and 1.52% at 261.2 mW
+       sign-off run on the final database of ``top-final-16``: 1.092% and
+       1.520% at 261.2 mW, within 2.5%; that run fails on hold (9.1 ps at
+       FF), so the item stays open
    * - J
      - The tile's timing views were written from a timer without
        parasitics, since the extraction's result reaches the timer only

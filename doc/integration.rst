@@ -20,6 +20,13 @@ and power pass. The tables of pins, clocks, scan, rails and power by
 corner describe that database and its sign-off report. The tile's final
 database (run ``tile-final-4``) is signed off.
 
+The top of the current RTL (commit 79bad91) and mesh, run
+``top-final-16``, is not signed off: its sign-off run fails on hold, 9.1
+ps at FF on three ``cfg_clk`` endpoints, and passes every other check
+(setup +12.3 ps at SS, clocks, routing, DRC, LVS, power and IR drop). Its
+pins and bump sites are those of the committed configuration. The
+measured tables below were not taken again on it.
+
 The tables of measured figures are generated from the final databases and
 sign-off reports (see `Regenerating the figures`_), and each names the run
 and the database that it was measured on.
@@ -250,13 +257,12 @@ specification gives (6 mW for a ``fakeram7_256x256``, 2 mW for a
 ``fakeram_256x64``). The chip's grid must hold its own drop to the bump
 sites, which is not part of these 3%. The tile draws 14.82 mW over the
 window and drops 0.24% on ``VDD`` and 0.21% on ``VSS`` (run
-``tile-final-8``, signed off). The top has not been signed off at that
-rate on the current mesh. An early read of the sign-off command's power
-and drop checks on the detailed-route database of run ``top-final-15``
-(the current mesh, before the ECO stages and fill) gave 261.2 mW over the
-window and a drop of 1.11% on ``VDD`` and 1.52% on ``VSS``. The table
+``tile-final-8``, signed off). The top's sign-off run on the final
+database of run ``top-final-16`` gave 261.2 mW over the window and a drop
+of 1.092% on ``VDD`` and 1.520% on ``VSS``, within its 2.5%; that run
+fails on hold (9.1 ps at FF), so the top is not signed off. The table
 below is that of run ``top-final-12``, whose mesh had 1.6 um straps and M8
-straps every 21.6 um.
+straps every 21.6 um, and was not measured again.
 
 .. include:: integration/power.rst
 

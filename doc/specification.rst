@@ -788,12 +788,12 @@ tile's own run. Over the tiles the mesh carries about twice the current of
 the whole-run average, so M8, which carries no signal, has twice the straps
 of M9, and both are 1.9 um wide against the deck's 2.0 um limit. The M9
 straps, and with them the bump sites, stay where the bumps need them. On
-the detailed-route database of run ``top-final-15`` (this mesh, each tile
-at 14.82 mW) the sign-off command's power and drop checks gave 261.2 mW
-over the window and a drop of 1.11% on ``VDD`` and 1.52% on ``VSS``. That
-is an early read on a scratch configuration, before the ECO stages and
-fill; the top is signed off on IR drop only by the sign-off run of its
-final database, which has not been made on this mesh.
+the final database of run ``top-final-16`` (this mesh, each tile at 14.82
+mW) the sign-off run's power and drop checks gave 261.2 mW over the window
+and a drop of 1.092% on ``VDD`` and 1.520% on ``VSS``, within the top's
+2.5%, and 1.33% and 1.73% with the tile's own drop added, within 3%. That
+run fails on hold (9.1 ps at FF), so the top is not signed off, on IR drop
+or otherwise.
 
 Flip-flops and clock buffers are LVT. SLVT cells are used only where timing
 repair needs them and must stay at or below 25% of the cells of each level.

@@ -444,21 +444,21 @@ standard-cell area.
      - 94,256 design area at the route stage
      - `top-final-15.rst <top-final-15.rst>`_
    * - ``top-final-16``
-     - 5b13d4b and 6a44d64 (third ECO stage), clean checkout, empty build
-       folder; the tile built again (``tile-final-8``'s figures) and
-       signed off
-     - third ECO stage: its incremental route did not converge (2,662
-       violations after round 40); no database written
-     - -57.9 extracted after the detailed route; +12.8 in the third ECO
-       stage's timer
-     - -156.5 extracted after the detailed route; 0 in the third ECO
-       stage's timer
-     - -22.0 extracted after the detailed route; +8.0 after the third ECO
-       stage's hold repair
+     - 5b13d4b, clean checkout, empty build folder; third ECO stage again
+       at 862a42f, clock-pin stage at 09ecf35; the tile built again
+       (``tile-final-8``'s figures) and signed off
+     - fill and GDS; sign-off run: ``SIGNOFF FAIL te_top``, 28 passed,
+       slack failed (hold -9.1 ps at FF); on the third stage's layout,
+       clocks failed (one clock pin at 102.67 ps at TT); IR drop 1.092% /
+       1.520% at 261.2 mW
+     - +12.3 (sign-off run)
+     - 0
+     - -9.1 at FF (3 endpoints, sign-off run); +7.5 before the clock-pin
+       stage
      - 1,019 (route stage)
-     - 78 router violations after the detailed route, 43 after the first
-       ECO stage's route, 0 after the second's; 2,662 after the third's
-     - 94,262 design area at the route stage
+     - 0 router violations after the third ECO stage's and the clock-pin
+       stage's routes; 0 judged DRC markers on 456 windows
+     - 7,838.9 (sign-off run)
      - `top-final-16.rst <top-final-16.rst>`_
    * - ``function-1``
      - 7b702c7
